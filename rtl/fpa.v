@@ -463,11 +463,26 @@ module fpa #(
   );
 
   // misses, flush and the fabric link
-  wire pipeline_empty = ~allocator_busy & lanes_idle & ~color_banks_busy;
-  wire service_ready = pipeline_empty & buffer_empty & ~sequencer_busy;
-  wire ahead_empty = ~allocator_ahead_busy & lanes_idle & ~color_banks_busy;
-  wire index_request = index_miss & ahead_empty & buffer_empty & ~sequencer_busy;
-  wire color_request = hold & lanes_idle & ~color_banks_busy & ~sequencer_busy;
+  // The lanes, color banks and write-back buffer are judged a cycle early
+  // from flops, because their idle terms reach the intake's head select and
+  // the sequencer through long wires. Only a push from FL can refill them, so
+  // idle at the end of a cycle without a push means idle in the next one.
+  reg lanes_quiet_q;
+  reg drained_q;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      lanes_quiet_q <= 1'b0;
+      drained_q <= 1'b0;
+    end else begin
+      lanes_quiet_q <= lanes_idle & ~color_banks_busy & ~push;
+      drained_q <= lanes_idle & ~color_banks_busy & buffer_empty & ~push;
+    end
+  end
+
+  wire service_ready = ~allocator_busy & drained_q & ~sequencer_busy;
+  wire index_request = index_miss & ~allocator_ahead_busy & drained_q & ~sequencer_busy;
+  wire color_request = hold & lanes_quiet_q & ~sequencer_busy;
   wire flush_done;
 
   assign config_waiting = in_valid & in_config & service_ready;
