@@ -104,3 +104,26 @@ that exercises the case.
      - serious
      - MA stays stalled from the cancelling edge until the held quad moves on.
      - color-miss replay model, ``test=replay``
+   * - Later, in a second review. A quad in MA takes a pending entry's map and skips its bank
+       read. Had the entry drained in that cycle, it could be refilled before the quad merged in
+       MR.
+     - none
+     - Already handled. The entry does not drain while a row of the quad in MA uses its word, and
+       that row's bank is kept from draining.
+     - ``test=pileup`` (case 1) on both revisions
+   * - Later, in a second review. In the ECO revision a full cover that changes nothing is not
+       enqueued, and a partial cover of the same word three quads later meets it in FL.
+     - none
+     - Already handled by the rule from the ECO model check. That quad reads the bank.
+     - ``test=pileup`` (case 2) on both revisions
+   * - Later, in a second review. Eight one-row quads write eight words of index-map bank 0 back
+       to back, so nothing drains, and then a quad misses a full index-map tag array or a flush
+       packet arrives. A write-back started then would miss the newest maps.
+     - none
+     - Already handled. The miss and the packet wait until the write-back buffer is empty.
+     - ``test=pileup`` (case 3, eviction and flush) on both revisions
+   * - Later, in a second review. Two quads back to back cover different samples of one pixel and
+       no later quad reads the bank, so the first entry could drain as the second merges into it.
+     - none
+     - Already handled by the rule from the index-map model check.
+     - ``test=pileup`` (case 4) on both revisions

@@ -239,7 +239,7 @@ over the four bank pairs.
 Issue rule and throughput
 -------------------------
 
-The accesses of a quad are issued in the lane stage, at most ``LANES`` (8) in
+The accesses of a quad are issued in the lane stage, at most ``LANES`` (6) in
 a cycle and at most one in each color bank. They are taken in the order top
 row plane 0 to 7, then bottom row plane 0 to 7. Each cycle takes, in that
 order, every pending access whose bank is still free in that cycle, until

@@ -57,7 +57,7 @@
       "+test=starve",
       "+test=reset",
       "+test=read_modify_write",
-      "+test=pileup",
+      "+test=pileup +revision=eco",
       "+test=replay",
       "+test=edge",
       "+test=order",

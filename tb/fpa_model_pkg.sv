@@ -1,6 +1,6 @@
 package fpa_model_pkg;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int LATENCY_LIMIT = 11;
 
   typedef logic [2047:0] block_t;
@@ -164,6 +164,8 @@ package fpa_model_pkg;
     bit timed;
     bit conflict;
     bit clean;
+    longint first_beat;
+    longint last_beat;
 
     function new();
       accesses = 0;
@@ -175,6 +177,8 @@ package fpa_model_pkg;
       timed = 0;
       conflict = 0;
       clean = 0;
+      first_beat = -1;
+      last_beat = -1;
     endfunction
   endclass
 

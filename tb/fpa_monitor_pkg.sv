@@ -372,6 +372,8 @@ package fpa_monitor_pkg;
           fail($sformatf("quad %0d (x %0d y %0d coverage %08h) row %0d plane %0d %s data %016h, expected %016h (Accesses and beats)",
                          head.number, head.x, head.y, head.coverage, seen_tag[19], seen_tag[18:16],
                          head.beats[found].write ? "write" : "read", seen_data, head.beats[found].data));
+        if (head.first_beat < 0) head.first_beat = now;
+        head.last_beat = now;
         head.beats.delete(found);
       end
       if (head.beats.size() == 0) begin

@@ -20,6 +20,15 @@ module fpa_tb;
   localparam int IDLE = 11;
   localparam int VECTOR_CASE = 12;
   localparam int VECTOR_CHECK = 13;
+  localparam int CASE_BEGIN = 14;
+  localparam int CASE_END = 15;
+  localparam int CASE_PLAN = 16;
+  localparam int CASE_TRANSFER = 100;
+
+  // steps of the eviction case
+  localparam int MARK_LINK = 0;
+  localparam int PLAN_EVICTION = 1;
+  localparam int AWAIT_READ = 2;
 
   // phase judgement: measured only, one quad per clock where the latency
   // condition holds, or the same with the condition holding for most quads
@@ -30,7 +39,7 @@ module fpa_tb;
   localparam logic [127:0] IGNORED_CONFIG_BITS = ~128'h0000_0000_0000_0000_0133_0fff_0fff_ffff;
 
   typedef struct packed {
-    logic [3:0] kind;
+    logic [4:0] kind;
     logic [12:0] x;
     logic [12:0] y;
     logic [31:0] coverage;
@@ -51,6 +60,17 @@ module fpa_tb;
     logic [7:0] mask_even;
     int bank;
     logic [63:0] data;
+  endclass
+
+  // the transfers of a directed case are accepted in consecutive cycles, and
+  // its tiles' index maps are written back as the model has them
+  class DirectedCase;
+    string title;
+    string section;
+    bit timed;
+    int transfers;
+    int tile_x[$];
+    int tile_y[$];
   endclass
 
   class VectorCase;
@@ -176,6 +196,18 @@ module fpa_tb;
   // probe after the final flush
   address_t probe_address;
 
+  // directed cases
+  DirectedCase directed[$];
+  DirectedCase current_case;
+  QuadRecord case_records[$];
+  longint case_accepted[$];
+  address_t writeback_log[$];
+  int writeback_mark;
+  int read_mark;
+  bit awaiting_read;
+  int fill_tx;
+  int fill_ty;
+
   // stream counters
   int stream_writebacks;
   int stream_reads;
@@ -189,7 +221,7 @@ module fpa_tb;
   function automatic void put(int kind, int x = 0, int y = 0, logic [31:0] coverage = '0,
                               logic [127:0] color = '0, int argument = 0);
     item_t item;
-    item.kind = 4'(kind);
+    item.kind = 5'(kind);
     item.x = 13'(x);
     item.y = 13'(y);
     item.coverage = coverage;
@@ -682,6 +714,221 @@ module fpa_tb;
 
     for (int pair = 0; pair < 4; pair++) crowd_writeback_buffer(tx + 4, ty + 4, pair, 12);
 
+    program_directed();
+  endfunction
+
+  // directed cases
+
+  // caches planes 0 to 3 of the tile and leaves the position's samples on plane 0
+  function automatic void warm(int x, int y);
+    quad(x, y, '1);
+    quad(x, y, spread(8'h01));
+    quad(x, y, spread(8'h02));
+    quad(x, y, spread(8'h04));
+    quad(x, y, '1);
+  endfunction
+
+  function automatic DirectedCase open_case(string title, bit timed, string section = "Configuration");
+    DirectedCase entry;
+    entry = new;
+    entry.title = title;
+    entry.section = section;
+    entry.timed = timed;
+    entry.transfers = 0;
+    directed.push_back(entry);
+    put(CASE_BEGIN, 0, 0, '0, '0, directed.size() - 1);
+    return entry;
+  endfunction
+
+  function automatic void case_quad(DirectedCase entry, int x, int y, logic [31:0] coverage);
+    put(QUAD, x, y, coverage, random_colors(), CASE_TRANSFER + entry.transfers);
+    entry.transfers++;
+    last_x = x;
+    last_y = y;
+  endfunction
+
+  function automatic void case_tile(DirectedCase entry, int tx, int ty);
+    entry.tile_x.push_back(tx);
+    entry.tile_y.push_back(ty);
+  endfunction
+
+  // the tiles' maps reach memory by a flush before the check
+  function automatic void close_case(bit flush = 1);
+    put(DRAIN);
+    if (flush) begin
+      flush_caches();
+      put(DRAIN);
+    end
+    put(CASE_END);
+  endfunction
+
+  // tile of the index-map fill in the eviction case
+  function automatic void fill_tile(int k, output int tx, output int ty);
+    tx = fill_tx + k % 16;
+    ty = fill_ty + k / 16;
+  endfunction
+
+  // quads at (4tx + j, 4ty + j) write their top row to word 9j, which lies in
+  // index-map bank 0 for every j
+  function automatic void bank_zero_quads(DirectedCase entry, int tx, int ty);
+    for (int j = 0; j < 4; j++) case_quad(entry, 4 * tx + j, 4 * ty + j, 32'h0000_ffff);
+  endfunction
+
+  function automatic void program_directed();
+    DirectedCase entry;
+    int tx;
+    int ty;
+    int x;
+    int y;
+
+    // 4 samples, no plane swizzle, so that every case quad issues in one cycle
+    configure(cleared_base(), 64, 2, random.below(2) * 2);
+    tx = random.range(0, 40);
+    ty = random.range(0, 2000);
+
+    // a map forwarded from a pending entry while the entry's bank is idle
+    x = 4 * tx;
+    y = 4 * ty;
+    warm(x, y);
+    put(DRAIN);
+    settle();
+    entry = open_case("case 1, forward from an entry that could drain", 1);
+    case_quad(entry, x, y, spread(8'h03));
+    case_quad(entry, x + 1, y, '1);
+    case_quad(entry, x + 2, y, '1);
+    case_quad(entry, x + 3, y, '1);
+    case_quad(entry, x, y, spread(8'h04));
+    case_tile(entry, tx, ty);
+    close_case();
+
+    // an unchanged row in FL ahead of a partial cover of its word; samples 4
+    // to 7 keep their clear pointers, so a merge into a zero map shows in memory
+    x = 4 * (tx + 1);
+    warm(x, y);
+    put(DRAIN);
+    settle();
+    entry = open_case("case 2, unchanged row on plane 0 ahead of a partial cover", 1);
+    case_quad(entry, x, y, '1);
+    case_quad(entry, x + 1, y, '1);
+    case_quad(entry, x + 2, y, '1);
+    case_quad(entry, x, y, spread(8'h01));
+    case_tile(entry, tx + 1, ty);
+    close_case();
+
+    // the same with the even pixels on plane 1 and the odd pixels on plane 0,
+    // so that a merge into a zero map also shows in the beats
+    x = 4 * (tx + 2);
+    warm(x, y);
+    quad(x, y, 32'h000f_000f);
+    put(DRAIN);
+    settle();
+    entry = open_case("case 2, unchanged row on planes 1 and 0 ahead of a partial cover", 1);
+    case_quad(entry, x, y, 32'h000f_000f);
+    case_quad(entry, x + 1, y, '1);
+    case_quad(entry, x + 2, y, '1);
+    case_quad(entry, x, y, 32'h0100_0100);
+    case_tile(entry, tx + 2, ty);
+    close_case();
+
+    // two partial covers of one pixel back to back, and no reader of the bank after them
+    x = 4 * (tx + 3);
+    warm(x, y);
+    put(DRAIN);
+    settle();
+    entry = open_case("case 4, merge into an entry that could drain", 1);
+    case_quad(entry, x, y, 32'h0001_0001);
+    case_quad(entry, x, y, 32'h0002_0002);
+    settle();
+    quad(x, y, 32'h0000_0004);
+    case_tile(entry, tx + 3, ty);
+    close_case();
+
+    // fill all 64 index-map entries with dirty tiles in order, then miss once
+    // so that the victim shows where the round-robin pointer stands
+    fill_tx = tx;
+    fill_ty = ty + 1;
+    flush_caches();
+    put(DRAIN);
+    for (int k = 0; k < 64; k++) begin
+      int fx;
+      int fy;
+      fill_tile(k, fx, fy);
+      quad(4 * fx + 1, 4 * fy, '1);
+    end
+    put(DRAIN);
+    put(CASE_PLAN, 0, 0, '0, '0, MARK_LINK);
+    quad(4 * fill_tx, 4 * (fill_ty + 4), '0);
+    put(CASE_PLAN, 0, 0, '0, '0, AWAIT_READ);
+    put(DRAIN);
+    put(CASE_PLAN, 0, 0, '0, '0, PLAN_EVICTION);
+  endfunction
+
+  // eight map writes to index-map bank 0 pending when the next victim is
+  // chosen, and again when a flush packet follows them
+  function automatic void plan_eviction_cases();
+    item_t later[$];
+    DirectedCase entry;
+    int victim;
+    int tile_x[6];
+    int tile_y[6];
+    logic [127:0] packet;
+
+    victim = -1;
+    if (writeback_log.size() != writeback_mark + 1) begin
+      fail($sformatf("bench: case 3: the miss on a full index-map tag array gave %0d write-backs, one expected",
+                     writeback_log.size() - writeback_mark));
+      return;
+    end
+    for (int k = 0; k < 64; k++) begin
+      int fx;
+      int fy;
+      fill_tile(k, fx, fy);
+      if (reference.tile_address(fx, fy) == writeback_log[writeback_mark]) victim = k;
+    end
+    if (victim < 0) begin
+      fail($sformatf("bench: case 3: the miss on a full index-map tag array wrote back block %07h, no tile of the fill",
+                     writeback_log[writeback_mark]));
+      return;
+    end
+    $display("note: the index-map round-robin pointer stood at entry %0d", victim);
+    for (int i = 0; i < 6; i++) fill_tile((victim + 1 + i) % 64, tile_x[i], tile_y[i]);
+
+    later = items;
+    items.delete();
+
+    // a quad with beats behind each miss without them lets the block count as empty again
+    quad(4 * tile_x[4] + 1, 4 * tile_y[4], '1);
+    put(DRAIN);
+
+    // the next victim takes the newest writes
+    last_x = 4 * tile_x[0];
+    last_y = 4 * tile_y[0];
+    settle();
+    entry = open_case("case 3, eviction with writes pending in bank 0", 0, "Caches and misses");
+    bank_zero_quads(entry, tile_x[1], tile_y[1]);
+    bank_zero_quads(entry, tile_x[0], tile_y[0]);
+    put(CASE_PLAN, 0, 0, '0, '0, MARK_LINK);
+    case_quad(entry, 4 * (fill_tx + 1), 4 * (fill_ty + 4), '0);
+    put(CASE_PLAN, 0, 0, '0, '0, AWAIT_READ);
+    case_tile(entry, tile_x[0], tile_y[0]);
+    close_case(0);
+
+    quad(4 * tile_x[5] + 1, 4 * tile_y[5], '1);
+    put(DRAIN);
+    last_x = 4 * tile_x[2];
+    last_y = 4 * tile_y[2];
+    settle();
+    entry = open_case("case 3, flush packet with writes pending in bank 0", 0);
+    bank_zero_quads(entry, tile_x[3], tile_y[3]);
+    bank_zero_quads(entry, tile_x[2], tile_y[2]);
+    packet = config_packet(plan_base, 12'(plan_pitch), 2'(plan_samples), 2'(plan_swizzle), 1);
+    put(CONFIG, 0, 0, '0, packet, CASE_TRANSFER + entry.transfers);
+    entry.transfers++;
+    case_tile(entry, tile_x[2], tile_y[2]);
+    case_tile(entry, tile_x[3], tile_y[3]);
+    close_case(0);
+
+    items = {items, later};
   endfunction
 
   function automatic void program_replay();
@@ -949,12 +1196,12 @@ module fpa_tb;
     if (stream_configured) begin
       item_t restore;
       restore = '0;
-      restore.kind = 4'(CONFIG);
+      restore.kind = 5'(CONFIG);
       restore.color = stream_config;
       items.push_front(restore);
     end
     probe = '0;
-    probe.kind = 4'(QUAD);
+    probe.kind = 5'(QUAD);
     probe.x = 13'(random.below(8192));
     probe.y = 13'(random.below(8192));
     probe.coverage = random_coverage(0);
@@ -1067,10 +1314,85 @@ module fpa_tb;
     vector_case = null;
   endfunction
 
+  function automatic void begin_case(int index);
+    current_case = directed[index];
+    case_records.delete();
+    case_accepted.delete();
+    writeback_mark = writeback_log.size();
+  endfunction
+
+  function automatic void end_case();
+    string detail;
+    longint latency;
+    if (case_accepted.size() != current_case.transfers) begin
+      fail($sformatf("bench: %s: %0d of %0d transfers accepted", current_case.title, case_accepted.size(),
+                     current_case.transfers));
+      return;
+    end
+
+    // with no miss, stall or bank conflict ahead, every beat leaves 11 cycles after acceptance
+    if (current_case.timed)
+      foreach (case_records[i])
+        if (case_records[i].first_beat != case_records[i].accepted + LATENCY_LIMIT ||
+            case_records[i].last_beat != case_records[i].accepted + LATENCY_LIMIT) begin
+          fail($sformatf("bench: %s: quad %0d accepted at cycle %0d gave its beats in cycles %0d to %0d, so the quads did not meet in the stages that the case needs",
+                         current_case.title, case_records[i].number, case_records[i].accepted,
+                         case_records[i].first_beat, case_records[i].last_beat));
+          return;
+        end
+
+    foreach (current_case.tile_x[i]) begin
+      address_t address;
+      bit written;
+      address = reference.tile_address(current_case.tile_x[i], current_case.tile_y[i]);
+      written = 0;
+      for (int w = writeback_mark; w < writeback_log.size(); w++) if (writeback_log[w] == address) written = 1;
+      if (!written) begin
+        fail($sformatf("%s: index map %07h of tile %0d %0d was not written back within the case (%s)",
+                       current_case.title, address, current_case.tile_x[i], current_case.tile_y[i],
+                       current_case.section));
+        return;
+      end
+      if (!reference.blocks_match(address, reference.memory.read(address), fabric.memory.read(address))) begin
+        fail($sformatf("%s: index map %07h of tile %0d %0d as written back differs from the model: %s (Ordering)",
+                       current_case.title, address, current_case.tile_x[i], current_case.tile_y[i],
+                       first_difference(reference.memory.read(address), fabric.memory.read(address))));
+        return;
+      end
+    end
+
+    detail = $sformatf("transfers accepted in cycles %0d to %0d", case_accepted[0],
+                       case_accepted[case_accepted.size() - 1]);
+    latency = 0;
+    foreach (case_records[i])
+      if (case_records[i].last_beat - case_records[i].accepted > latency) latency = case_records[i].last_beat - case_records[i].accepted;
+    if (current_case.timed) detail = {detail, ", beats 11 cycles after each"};
+    else detail = {detail, $sformatf(", last beat %0d cycles after acceptance", latency)};
+    $display("%s: pass, %s, written-back index maps as the model has them (%0d)", current_case.title, detail,
+             current_case.tile_x.size());
+    current_case = null;
+  endfunction
+
+  function automatic void accept_case_transfer(QuadRecord record);
+    int offset;
+    offset = int'(offered.argument) - CASE_TRANSFER;
+    if (current_case == null) begin
+      fail("bench: a case transfer outside a case");
+      return;
+    end
+    if (case_accepted.size() != offset || (offset > 0 && cycle - case_accepted[0] != offset))
+      fail($sformatf("bench: %s: transfer %0d accepted at cycle %0d, %0d cycles after transfer 0 at cycle %0d, the case needs them back to back",
+                     current_case.title, offset, cycle, case_accepted.size() == 0 ? 0 : cycle - case_accepted[0],
+                     case_accepted.size() == 0 ? cycle : case_accepted[0]));
+    case_accepted.push_back(cycle);
+    if (record != null) case_records.push_back(record);
+  endfunction
+
   function automatic void accept();
     QuadRecord record;
     last_progress = cycle;
-    if (offered.kind == 4'(CONFIG)) begin
+    if (offered.kind == 5'(CONFIG) && offered.argument >= CASE_TRANSFER) accept_case_transfer(null);
+    if (offered.kind == 5'(CONFIG)) begin
       void'(reference.apply_config(offered.color));
       if (tracing) $display("trace: cycle %0d configuration %032h", cycle, offered.color);
       last_config = cycle;
@@ -1080,6 +1402,7 @@ module fpa_tb;
     end
     record = reference.apply_quad(int'(offered.x), int'(offered.y), offered.coverage, offered.color);
     record.accepted = cycle;
+    if (offered.argument >= CASE_TRANSFER) accept_case_transfer(record);
     // the promised orders meet no index-map bank conflict (Issue rule and throughput)
     if (phase_active && phase_strict[phase_id] == PROMISED) record.conflict = 0;
     if (vector_case != null && offered.argument != 2) match_vectors(record);
@@ -1221,6 +1544,12 @@ module fpa_tb;
         if (blender.pending.size() != 0 || blender.carried) return;
         idling = 0;
       end
+
+      // a quad without beats that misses shows only on the link
+      if (awaiting_read) begin
+        if (fabric.read_requests == read_mark) return;
+        awaiting_read = 0;
+      end
       if (items.size() == 0) return;
       item = items.pop_front();
       case (int'(item.kind))
@@ -1230,7 +1559,7 @@ module fpa_tb;
           hold_until = cycle;
           if (bubble_percent > 0 && cycle > release_cycle + 8 && random.chance(bubble_percent))
             hold_until = cycle + longint'(random.range(1, 4));
-          if (item.kind == 4'(CONFIG) && stream_active) begin
+          if (item.kind == 5'(CONFIG) && stream_active) begin
             stream_config = item.color;
             stream_configured = 1;
           end
@@ -1260,6 +1589,18 @@ module fpa_tb;
           return;
         end
         VECTOR_CHECK: check_vector_memory();
+        CASE_BEGIN: begin_case(int'(item.argument));
+        CASE_END: end_case();
+        CASE_PLAN: begin
+          case (int'(item.argument))
+            MARK_LINK: begin
+              writeback_mark = writeback_log.size();
+              read_mark = fabric.read_requests;
+            end
+            AWAIT_READ: awaiting_read = 1;
+            default: plan_eviction_cases();
+          endcase
+        end
         FABRIC_MODE: fabric.set_mode(int'(item.argument));
         BUBBLES: bubble_percent = int'(item.argument);
         PROBE: begin
@@ -1349,6 +1690,7 @@ module fpa_tb;
       if (tracing && fab_out_valid) $display("trace: cycle %0d fab_out %h", cycle, fab_out_data[28:0]);
       blender.step(blend_valid, blend_data, blend_tag);
 
+      if (fab_out_valid && !fabric.writing && fab_out_data[28]) writeback_log.push_back(fab_out_data[27:0]);
       fabric.step(fab_out_valid, fab_out_data, fab_in_credit, credit, fill_valid, fill_data);
       reference.keep_from = fabric.writing && fabric.write_oldest < reference.completed ? fabric.write_oldest
                                                                                          : reference.completed;
@@ -1371,7 +1713,7 @@ module fpa_tb;
       fab_in_valid <= 0;
     end
     quad_valid <= offering && !in_reset && cycle >= hold_until;
-    quad_config <= offering ? offered.kind == 4'(CONFIG) : noise.next() % 2 == 0;
+    quad_config <= offering ? offered.kind == 5'(CONFIG) : noise.next() % 2 == 0;
     quad_x <= offering ? offered.x : 13'(noise.next());
     quad_y <= offering ? offered.y : 13'(noise.next());
     quad_coverage <= offering ? offered.coverage : 32'(noise.next());
@@ -1383,6 +1725,7 @@ module fpa_tb;
                      blender.pending.size(), items.size(), fabric.writing, fabric.reading, fabric.block_credits));
     if (cycle > cycle_limit) fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
     if (failure != "") begin
+      if (current_case != null) $display("%s: FAIL", current_case.title);
       $display("BENCH FAIL %s: %s", test, failure);
       $finish;
     end
@@ -1413,6 +1756,8 @@ module fpa_tb;
     idling = 0;
     vector_case = null;
     vector_cases_checked = 0;
+    current_case = null;
+    awaiting_read = 0;
     bubble_percent = 0;
     stream_configured = 0;
     stream_active = 1;
@@ -1443,6 +1788,7 @@ module fpa_tb;
       "order": program_order();
       "mixed": program_mixed();
       "vectors": program_vectors();
+      "directed": program_directed();
       default: fail($sformatf("bench: unknown test %s", test));
     endcase
     program_end();
