@@ -360,9 +360,11 @@ Functional ECO
 
 The ECO revision drops the index-map write of a row whose merge changed no
 pointer. Two flip-flops hold, for each row, whether the merge changed any
-pointer, and an unchanged row is not enqueued. Forwarding takes the merged-map
-registers as well as the buffer, by address, so a dropped write never leaves
-a reader without the current map. The ECO adds about 120 gates and the two
+pointer, and an unchanged row is not enqueued. The quad in FL is a forwarding
+source only for a row that it enqueues. A quad in MA that meets an unchanged
+row in FL reads the bank, or the pending entry of that word, and both hold the
+map that FL left unchanged, so a dropped write never leaves a reader without
+the current map. The ECO adds about 120 gates and the two
 flip-flops beside the index-map bank interface, within 300 instances added or
 moved.
 
