@@ -1,7 +1,7 @@
-# Clock arrival at the registers, in ps at each corner: insertion delay, its
-# spread, the spread of the port registers about the mean and the arrival at
-# the macro clock pins. The arrivals are the ones that the SDC's port budgets
-# count from.
+# Clock arrival at the registers, in ps at each corner. The arrivals are the
+# ones that the SDC's port budgets count from. Port registers are those on the
+# quad, blender and fabric ports; the scan ports are timed in shift only, and
+# rst_n has a length bound instead of a budget.
 proc span {values} {
   if {![llength $values]} {
     return "none"
@@ -9,8 +9,17 @@ proc span {values} {
   return [format "%+.1f to %+.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-proc clock_figures {clock} {
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# corner -> mean, registers and macros as lists of arrivals in ps, and ports
+# as a dictionary of clock pins and arrivals
+proc clock_arrivals {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    error "$clock has no propagated arrival at any register"
+  }
   set arrival {}
   dict for {pin corners} $pins {
     dict set arrival [sta::get_full_name $pin] $corners
@@ -18,17 +27,26 @@ proc clock_figures {clock} {
 
   set inputs {}
   foreach port [get_ports -filter "direction == input" *] {
-    if {[get_full_name $port] ni {clk scan_en}} {
+    if {![regexp {^(clk|rst_n|scan_.*)$} [get_full_name $port]]} {
       lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [get_ports -filter "direction == output" *] {
+    if {![regexp {^scan_} [get_full_name $port]]} {
+      lappend outputs $port
     }
   }
   set port_registers {}
   foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells -trace_arcs timing] \
-      [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs timing]] {
+      [get_fanin -to $outputs -flat -startpoints_only -only_cells -trace_arcs timing]] {
     set pin "[get_full_name $cell]/CLK"
     if {[dict exists $arrival $pin]} {
       dict set port_registers $pin 1
     }
+  }
+  if {![dict size $port_registers]} {
+    error "no register of $clock lies on a port path"
   }
 
   set macro_pins {}
@@ -39,27 +57,44 @@ proc clock_figures {clock} {
     dict set macro_pins [$inst getName] [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   }
 
-  set lines {}
-  dict for {corner mean} $means {
-    set times {}
+  set found {}
+  dict for {corner corner_mean} $means {
+    set registers {}
     set port_times {}
     dict for {pin corners} $arrival {
+      if {![dict exists $corners $corner]} continue
       set time [sta::time_sta_ui [dict get $corners $corner]]
-      lappend times $time
+      lappend registers $time
       if {[dict exists $port_registers $pin]} {
-        lappend port_times [expr {$time - [sta::time_sta_ui $mean]}]
+        dict set port_times $pin $time
       }
     }
     set macro_times {}
     dict for {macro clocks} $macro_pins {
       if {[dict exists $clocks $name $corner]} {
-        lappend macro_times [expr {[sta::time_sta_ui [dict get $clocks $name $corner]] - [sta::time_sta_ui $mean]}]
+        lappend macro_times [sta::time_sta_ui [dict get $clocks $name $corner]]
       }
     }
-    lappend lines [format "%s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f, spread %.1f ps; %d port registers %s of the mean; %d macros %s of the mean" \
-      $name $corner [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-      [sta::time_sta_ui $mean] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
-      [llength $port_times] [span $port_times] [llength $macro_times] [span $macro_times]]
+    dict set found $corner [dict create mean [sta::time_sta_ui $corner_mean] \
+      registers $registers ports $port_times macros $macro_times]
+  }
+  return $found
+}
+
+proc clock_figures {clock} {
+  set lines {}
+  dict for {corner figures} [clock_arrivals $clock] {
+    dict with figures {
+      set ports [dict values $ports]
+      set offsets [lmap time $ports {expr {$time - $mean}}]
+      set port_mean [average $ports]
+      set port_offsets [lmap time $ports {expr {$time - $port_mean}}]
+      set macro_offsets [lmap time $macros {expr {$time - $mean}}]
+      lappend lines [format "%s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f, spread %.1f ps; %d port registers %s of the mean, %s of their own mean; %d macros %s of the mean" \
+        $clock $corner [llength $registers] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+        $mean [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}] \
+        [llength $ports] [span $offsets] [span $port_offsets] [llength $macros] [span $macro_offsets]]
+    }
   }
   return [join $lines \n]
 }

@@ -11,6 +11,15 @@ proc center {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc distance {a b} {
   return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu)}]
 }
@@ -142,6 +151,80 @@ foreach iterm $macro_clocks {
   puts [format "%s/%s on the trunk of %s, %.1f um from its driver" [$macro getName] [[$iterm getMTerm] getName] [$leaf_buffer getName] $nearest]
   incr index
 }
+detailed_placement
+
+# port registers near the mean arrival
+# The port budgets count from the mean arrival, so a port register more than
+# port_window from it at either corner is moved in the tree: a late one onto
+# the input of its leaf buffer, an early one behind a buffer of its own. Gated
+# registers stay where they are, since their leaf is the gate.
+set port_window 18.0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc port_clock_pins {} {
+  set inputs {}
+  foreach port [get_ports -filter "direction == input" *] {
+    if {[get_full_name $port] ni {clk scan_en rst_n}} {
+      lappend inputs $port
+    }
+  }
+  set names {}
+  foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells -trace_arcs timing] \
+      [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs timing]] {
+    dict set names "[get_full_name $cell]/CLK" 1
+  }
+  return [dict keys $names]
+}
+lassign [::clock_arrival::measure core_clk] clock_name arrivals means
+set early {}
+set late 0
+set kept 0
+foreach name [port_clock_pins] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || ![dict exists $arrivals $pin]} continue
+  set offsets {}
+  dict for {corner time} [dict get $arrivals $pin] {
+    lappend offsets [expr {[sta::time_sta_ui $time] - [sta::time_sta_ui [dict get $means $corner]]}]
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [driver [$iterm getNet]]
+  set leaf_buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    if {[tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] > $port_window} {
+      incr kept
+    }
+    continue
+  }
+  set lowest [tcl::mathfunc::min {*}$offsets]
+  set highest [tcl::mathfunc::max {*}$offsets]
+  if {$highest > $port_window && $lowest > 0} {
+    $iterm disconnect
+    $iterm connect [[$leaf_buffer findITerm A] getNet]
+    incr late
+  } elseif {$lowest < -$port_window && $highest < 0} {
+    dict lappend early [[$iterm getNet] getName] [list $name $iterm]
+  }
+}
+set port_buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set index 0
+dict for {net_name members} $early {
+  set points [lmap member $members {center [[lindex $member 1] getInst]}]
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "port_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $net
+  foreach member $members {
+    set iterm [lindex $member 1]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "port registers moved: $late late onto their leaf buffer's input, [tcl::mathop::+ 0 {*}[lmap members [dict values $early] {llength $members}]] early behind $index buffers, $kept outside the window on gated leaves"
 detailed_placement
 
 # constraints against the built tree

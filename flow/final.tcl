@@ -11,6 +11,18 @@ connect_supplies
 
 set final $::env(BUILD)/6_final
 write_stage 6_final.odb
+
+# routed layout picture
+gui::show {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -resolution 0.2 $::env(BUILD)/final.png
+} false
 write_def $final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $final.v
 

@@ -56,3 +56,41 @@ scan-sim-final: $(BUILD)/6_final.odb
 
 scan-sim-fault: $(BUILD)/3_3_scan_stitch.odb
 	$(SCAN_SIM) $< cut; test $$? -eq 1
+
+# own checks on the final database, and the whole sign-off
+.PHONY: cells cells-fault signoff
+
+cells: $(BUILD)/6_final.odb
+	TARGET_DB=$< $(OPENROAD) -exit -no_init tests/targets/check_cells.tcl
+
+signoff: $(BUILD)/6_final.odb
+	THREADS=$(THREADS) BUILD=$(BUILD) tests/signoff.sh
+
+# clock arrival at the port registers after the tree, and its fault
+CLOCK_CHECK = FLOW_HOME=$(FLOW_HOME) ORFS_VARS=$(ORFS_VARS) $(OPENROAD) -exit -no_init -threads $(THREADS) tests/clock/check_clock.tcl
+.PHONY: clocks clocks-fault utilization utilization-final utilization-fault
+
+clocks: $(BUILD)/5_1_global_route.odb
+	CLOCK_DB=$< $(CLOCK_CHECK)
+
+clocks-fault: $(BUILD)/5_1_global_route.odb
+	CLOCK_DB=$< BAD_DB=$(BUILD)/clock_bad.odb $(OPENROAD) -exit -no_init tests/clock/make_bad.tcl
+	CLOCK_DB=$(BUILD)/clock_bad.odb $(CLOCK_CHECK) > $(BUILD)/logs/clock_fault.log; test $$? -eq 1
+	grep -q "^FAIL .*quad_ready.* from the mean arrival" $(BUILD)/logs/clock_fault.log
+
+# utilization at placement and at the final database, and its fault
+utilization: $(BUILD)/3_2_detail_place.odb
+	UTIL_DB=$< $(OPENROAD) -exit -no_init tests/utilization/check_utilization.tcl
+
+utilization-final: $(BUILD)/6_final.odb
+	UTIL_DB=$< $(OPENROAD) -exit -no_init tests/utilization/check_utilization.tcl
+
+utilization-fault: $(BUILD)/3_2_detail_place.odb
+	UTIL_DB=$< BAD_DB=$(BUILD)/utilization_bad.odb $(OPENROAD) -exit -no_init tests/utilization/make_bad.tcl
+	UTIL_DB=$(BUILD)/utilization_bad.odb $(OPENROAD) -exit -no_init tests/utilization/check_utilization.tcl > $(BUILD)/logs/utilization_fault.log; test $$? -eq 1
+	grep -q "^FAIL room at" $(BUILD)/logs/utilization_fault.log
+
+cells-fault: $(BUILD)/6_final.odb
+	TARGET_DB=$< BAD_DB=$(BUILD)/cells_bad.odb $(OPENROAD) -exit -no_init tests/targets/make_bad_cells.tcl
+	TARGET_DB=$(BUILD)/cells_bad.odb $(OPENROAD) -exit -no_init tests/targets/check_cells.tcl > $(BUILD)/logs/cells_fault.log; test $$? -eq 1
+	grep -q "^FAIL SLVT share" $(BUILD)/logs/cells_fault.log

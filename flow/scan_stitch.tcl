@@ -51,33 +51,66 @@ foreach inst [$block getInsts] {
     error "[$inst getName]/SE is not driven from scan_en"
   }
 }
-set length [expr {int(ceil([llength $flops] / double($chain_count)))}]
 
-# order by location
-# Each chain takes one strip of the core, west to east, and runs through it
-# in an even number of columns, up the first and down the next, so that it
-# starts and ends on the south side, where the scan ports are.
-set column_width 8.0
-set located {}
+# flops by clock net
+# Before the tree a flop's clock net is the root net or a clock gate's output.
+# Neighbours in a chain on different nets see the skew between gated and free
+# branches on their shift path, and each such step tends to need hold buffers,
+# so the flops of one net are kept together.
+set groups {}
 foreach inst $flops {
-  lappend located [list {*}[center $inst] $inst]
+  dict lappend groups [[$inst findITerm CLK] getNet] [list {*}[center $inst] $inst]
 }
-set located [lsort -integer -index 0 $located]
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set strip [lrange $located [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set width [expr {([lindex $strip end 0] - [lindex $strip 0 0]) / double($dbu)}]
-  set columns [expr {2 * max(1, round($width / (2 * $column_width)))}]
-  set per_column [expr {int(ceil([llength $strip] / double($columns)))}]
-  set order {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set members [lrange $strip [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
-    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
-    foreach member [lsort -integer $direction -index 1 $members] {
-      lappend order [lindex $member 2]
+
+# groups in sequence
+# From the south-west corner, the next group is entered at its flop nearest
+# the end of the last one, and its flops follow nearest first.
+proc nearest {members x y} {
+  set best 0
+  set shortest inf
+  set index 0
+  foreach member $members {
+    set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+    if {$distance < $shortest} {
+      set shortest $distance
+      set best $index
+    }
+    incr index
+  }
+  return [list $best $shortest]
+}
+
+set clock_nets [dict size $groups]
+set core [$block getCoreArea]
+set x [$core xMin]
+set y [$core yMin]
+set sequence {}
+while {[dict size $groups]} {
+  set shortest inf
+  dict for {net members} $groups {
+    lassign [nearest $members $x $y] index distance
+    if {$distance < $shortest} {
+      set shortest $distance
+      set entry $net
     }
   }
-  lappend chains $order
+  set members [dict get $groups $entry]
+  dict unset groups $entry
+  while {[llength $members]} {
+    set index [lindex [nearest $members $x $y] 0]
+    set member [lindex $members $index]
+    set members [lreplace $members $index $index]
+    lappend sequence [lindex $member 2]
+    lassign $member x y
+  }
+}
+
+# chains of equal length, within one flop
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * [llength $sequence] / $chain_count}]
+  set next [expr {($chain + 1) * [llength $sequence] / $chain_count}]
+  lappend chains [lrange $sequence $first $next-1]
 }
 
 # synchronizer first stages
@@ -103,6 +136,24 @@ foreach inst $flops {
     }
   }
 }
+
+# clock-net changes and wire along the chains
+set changes 0
+set chain_wire 0.0
+foreach order $chains {
+  set previous [lindex $order 0]
+  foreach inst [lrange $order 1 end] {
+    if {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+      incr changes
+    }
+    lassign [center $inst] x1 y1
+    lassign [center $previous] x2 y2
+    set chain_wire [expr {$chain_wire + (abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu)}]
+    set previous $inst
+  }
+}
+puts [format "scan chains: %d clock nets, %d clock-net changes along the chains, %.0f um between flops" \
+  $clock_nets $changes $chain_wire]
 
 # scan ports
 # The ports move along the south edge to the ends of their chains. Each

@@ -120,3 +120,63 @@ at placement), and the RTL is then judged again at placement.
 
 Not checked yet: hold at the fast corner, timing with a built clock tree in
 the main flow, and the shift mode.
+
+Timing-driven placement (3c614fd)
+---------------------------------
+
+The buffer chains came from the placement stage, not from the RTL. The
+second global placement pass had no timing mode, and ``repair_design`` then
+fixed the slew of every high-fanout net by buffering along its route. The
+pass is now timing driven, so that the placer runs its own virtual repair
+and weights the critical nets, and ``repair_timing -setup`` follows the
+electrical repair with the ideal clock. On the netlist of 14d2cb7 alone
+this took the placed WNS from -902 ps to +0.4 ps.
+
+The same report showed the service requests of the miss sequencer and the
+configuration decoder waiting on the idle terms of the lanes, the color banks
+and the write-back buffer, which reached the intake head select in one
+cycle. Those terms are now registered a cycle ahead. Only a push from FL can
+refill the lanes or the buffer, so a cycle that ends idle without a push is
+followed by an idle one, and the registered term is never early. Miss and
+configuration service start one cycle later, and the bench still measures
+4.00 pixels per clock and a latency of 11.
+
+.. code-block:: text
+
+   worst slack max -62.25                         (after repair_design)
+   [INFO RSZ-0094] Found 193 endpoints with setup violations.
+   final |  2 | 403 | 13 | 0 | 3 | +0.0% | 0.338 | ... | allocator.fl_map\[2\]$_DFF_P_/D
+   cells 74825, cell area 11184.5 um2, macro area 11235.8 um2, core 36878.4 um2, utilization 60.8%
+   setup at SS: WNS 0.3 ps, TNS 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Placement
+     - WNS (ps)
+     - TNS (ns)
+     - Cells
+     - Global placement time (4 threads)
+   * - 14d2cb7
+     - plain, slew repair
+     - -902
+     - -773
+     - 75,305
+     - about 4 min
+   * - 14d2cb7
+     - timing driven, setup repair
+     - +0.4
+     - 0
+     - 75,656
+     - 9.3 min
+   * - 3c614fd
+     - timing driven, setup repair
+     - +0.3
+     - 0
+     - 74,825
+     - 12.3 min
+
+The worst placed paths are now the allocator's merged map (``fl_map``), the
+index-bank address registers and the sequencer's tile multiply, all within
+a few picoseconds of zero, so the clock tree will decide the next work.

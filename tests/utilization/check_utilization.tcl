@@ -1,0 +1,87 @@
+# Cells only grow after the floorplan, so a placed or later database below
+# the starting 56% has slack area. The ceiling is the floorplan check's.
+set least 56.0
+set most 70.0
+
+read_db $::env(UTIL_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc area {box} {
+  global dbu
+  return [expr {([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) / ($dbu * $dbu)}]
+}
+
+set failures 0
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL $message"
+}
+
+# core
+set cell_area 0.0
+set macro_area 0.0
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^(FILLER|DECAP)} $name]} continue
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area $box]}]
+    continue
+  }
+  lappend cells $box
+  if {![string match TAPCELL* $name]} {
+    set cell_area [expr {$cell_area + [area $box]}]
+  }
+}
+set core_area [area [$block getCoreArea]]
+if {$core_area <= 0 || ![llength $cells]} {
+  puts "UTILIZATION FAIL: no core or no cells in $::env(UTIL_DB)"
+  exit 1
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+puts [format "core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $core_area $cell_area $macro_area $utilization]
+if {$utilization < $least} {
+  fail [format "utilization %.1f%% is below the starting %.0f%%" $utilization $least]
+}
+if {$utilization > $most} {
+  fail [format "utilization %.1f%% is over %.0f%%" $utilization $most]
+}
+
+# room for the ECO
+# The partial blockages in front of the index-map channel mouths keep room
+# for the ECO's cells. Taps count here, since they take sites too.
+set room_limit 60.0
+set rooms 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] || [$blockage getMaxDensity] <= 0} continue
+  set room [$blockage getBBox]
+  set used 0.0
+  foreach box $cells {
+    set width [expr {min([$box xMax], [$room xMax]) - max([$box xMin], [$room xMin])}]
+    set height [expr {min([$box yMax], [$room yMax]) - max([$box yMin], [$room yMin])}]
+    if {$width > 0 && $height > 0} {
+      set used [expr {$used + $width * double($height) / ($dbu * $dbu)}]
+    }
+  }
+  set density [expr {100 * $used / [area $room]}]
+  set place [format "%.1f %.1f to %.1f %.1f um" [expr {[$room xMin] / double($dbu)}] [expr {[$room yMin] / double($dbu)}] \
+    [expr {[$room xMax] / double($dbu)}] [expr {[$room yMax] / double($dbu)}]]
+  puts [format "room at %s: %.1f%% taken" $place $density]
+  if {$density >= $room_limit} {
+    fail [format "room at %s is %.1f%% taken, limit %.0f%%" $place $density $room_limit]
+  }
+  incr rooms
+}
+if {!$rooms} {
+  fail "no partial blockage keeps room at the index-map interface"
+}
+
+if {$failures} {
+  puts "UTILIZATION FAIL"
+  exit 1
+}
+puts "UTILIZATION PASS"
