@@ -28,7 +28,6 @@ module fpa_index_banks (
       reg        write_q;
       reg [7:0]  address_q;
       reg [63:0] data_q;
-      wire       data_clk;
 
       wire        by_service = service_enable[g];
       wire        by_drain = drain_valid[g];
@@ -57,14 +56,9 @@ module fpa_index_banks (
         end
       end
 
-      fpa_clock_gate data_gate (
-        .clk(clk),
-        .enable(service_active | by_drain | reset),
-        .scan_en(scan_en),
-        .gated_clk(data_clk)
-      );
-
-      always @(posedge data_clk) begin
+      // write data is loaded every cycle and used only with write_q, because
+      // a gate on the drain choice would be clocked too early for it
+      always @(posedge clk) begin
         data_q <= data_next;
       end
 

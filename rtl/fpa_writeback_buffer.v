@@ -184,23 +184,30 @@ module fpa_writeback_buffer (
   assign room = ~over_four;
   assign empty = ~(|(pending_q | draining_q));
 
+  // entry registers
+  // One gate, open on any enqueue, clocks every entry, and an entry that is
+  // not written keeps its value. A gate for each entry sat about 230 ps ahead
+  // of its flip-flops in the clock tree, too early for the slot choice.
+  wire entries_clk;
+
+  fpa_clock_gate gate (
+    .clk(clk),
+    .enable((enqueue & (|enqueue_rows)) | reset),
+    .scan_en(scan_en),
+    .gated_clk(entries_clk)
+  );
+
   genvar g;
   generate
     for (g = 0; g < ENTRIES; g = g + 1) begin : entry
-      wire       entry_clk;
       reg [10:0] address_q;
       reg [63:0] map_q;
 
-      fpa_clock_gate gate (
-        .clk(clk),
-        .enable(write0[g] | write1[g] | reset),
-        .scan_en(scan_en),
-        .gated_clk(entry_clk)
-      );
-
-      always @(posedge entry_clk) begin
-        address_q <= write0[g] ? enqueue_address[10:0] : enqueue_address[21:11];
-        map_q <= write0[g] ? enqueue_map[63:0] : enqueue_map[127:64];
+      always @(posedge entries_clk) begin
+        if (write0[g] | write1[g]) begin
+          address_q <= write0[g] ? enqueue_address[10:0] : enqueue_address[21:11];
+          map_q <= write0[g] ? enqueue_map[63:0] : enqueue_map[127:64];
+        end
       end
 
       assign address_all[11*g +: 11] = address_q;
