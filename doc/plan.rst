@@ -262,16 +262,22 @@ clock-gate enable includes the synchronized reset, and for the tag arrays the
 flush clear too, so every reset flip-flop behind a gate is reset.
 
 Full scan uses SDFHx1, swapped in after floorplan. Its output is QN, so each
-chain inverts at every flip-flop. The flip-flops are stitched by location,
-west to east, into 16 balanced chains of ceil(flip-flops / 16), 834 at the
-13,333 flip-flops of the synthesis at commit be0db1a. No chain ends on a synchronizer's
-first stage, because that stage can be metastable and would drive
-``scan_out`` directly.
+chain inverts at every flip-flop. The chains are stitched after placement in
+the order of the clock nets: the flip-flops on one net (the free-running
+clock or one gate's output) follow each other nearest first, and the next
+net starts near where the last one ended. Consecutive flip-flops then share
+a branch of the tree, so the shift paths see little skew. The order is cut
+into 16 chains whose lengths differ by at most one (861 flip-flops at the
+13,774 of the frozen RTL). No chain ends on a synchronizer's first stage,
+because that stage can be metastable and would drive ``scan_out`` directly.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind ``fpa_clock_gate``, with SE tied
 to ``scan_en`` so that every gate is open in shift. There is one for each tag
-entry (enabled by a write of that entry), one for the configuration registers
-and one for each wide pipeline register (enabled when the stage advances).
+entry (enabled by a write of that entry), one for the configuration registers,
+one for each wide pipeline register (enabled when the stage advances) and one
+for the whole write-back buffer (enabled by any enqueue). A gate is clocked
+ahead of its registers by its own subtree, so no gate's enable depends on a
+choice made late in the cycle.
 The flow leaves ``scan_en`` free, and each mode's constraints set it by case
 analysis.
 
@@ -281,7 +287,7 @@ Floorplan
 The outline is derived from the synthesized area by the floorplan stage
 itself, so it follows the RTL. The figures below are from the synthesis of
 the RTL at commit be0db1a (LANES = 6), after the synthesis buffers are
-removed.
+removed. The frozen RTL's outline is given under RTL freeze.
 
 ==================  ==========================================  ============
 Quantity            Derivation                                  Value
@@ -335,7 +341,9 @@ Test and clock      south  35
 
 Every input is registered in the cycle in which it arrives, and every output
 comes from a flip-flop. Every port register is clocked within 30 ps of the
-mean clock arrival over all port registers. The scan ports are timed in
+mean clock arrival at the registers, from which the port budgets count. After
+the tree, a port register that is late moves onto the input of its leaf
+buffer and an early one gets a buffer of its own. The scan ports are timed in
 ``shift`` only, and ``rst_n`` enters only the first stage of the
 synchronizer.
 
@@ -409,6 +417,18 @@ timing is its sign-off timing.
 RTL freeze
 ----------
 
-The RTL freeze has not been declared. At freeze the lane count is confirmed,
-the floorplan above is derived again from the synthesized cell area and
-flip-flop count, and the outline joins the specification's limits.
+The RTL is frozen at commit 4070049, with LANES = 6. From then on, an RTL
+change needs a reason from a report, a review or a failing test, and the
+change and its reason are recorded with the runs. The outline follows from
+the synthesis of the frozen RTL:
+
+====================================  ====================================
+Quantity                              Value
+====================================  ====================================
+Synthesized cells                     75,940, of which 16 are macros
+Synthesized area                      21,118.6 um2 (macros 11,235.8 um2)
+Cell area without synthesis buffers   9,547.1 um2
+Core area at 56%                      37,106.1 um2
+Core                                  219.888 x 168.750 um (1.303:1)
+Die, with a 1.08 um margin            222.048 x 170.910 um, 37,950.2 um2
+====================================  ====================================
