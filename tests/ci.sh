@@ -33,7 +33,7 @@ mkdir -p build
 step model_tests python3 -m unittest discover -s model
 step four_state tests/four_state/run.sh
 step four_state_fault bash -c '! tests/four_state/run.sh +no_reset >/dev/null'
-step function signoff_only function --only lock,design,bench,mutants
+step function signoff_only function --only lock,design,bench,mutants,coverage
 step flow make place THREADS="$threads"
 step early signoff_only early --early build/fpa/3_2_detail_place.odb
 step targets make targets
