@@ -1,6 +1,6 @@
 --- a/rtl/fpa_allocator.v
 +++ b/rtl/fpa_allocator.v
-@@ -108,6 +108,7 @@
+@@ -120,6 +120,7 @@
    reg  [3:0]  fl_covered;
    reg  [11:0] fl_planes;
    reg  [1:0]  fl_split;
@@ -8,7 +8,7 @@
    reg  [7:0]  fl_color_hit;
    reg  [47:0] fl_color_entry;
  
-@@ -121,10 +122,9 @@
+@@ -133,10 +134,9 @@
    wire [1:0] ma_active = {|ma_coverage[31:16], |ma_coverage[15:0]};
    wire [1:0] ms_active = {|ms_coverage[31:16], |ms_coverage[15:0]};
    wire [1:0] mr_active = {|mr_coverage[31:16], |mr_coverage[15:0]};
@@ -21,7 +21,7 @@
  
    wire [9:0] ma_position = {ma_index_entry, ma_y[1:0], ma_x[1:0]};
    wire [9:0] ms_position = {ms_index_entry, ms_y[1:0], ms_x[1:0]};
-@@ -257,6 +257,8 @@
+@@ -312,6 +312,8 @@
    wire [2:0]  odd_plane1;
    wire        split0;
    wire        split1;
@@ -30,7 +30,7 @@
  
    fpa_map_merge merge_top (
      .old_map(current0),
-@@ -266,7 +268,8 @@
+@@ -326,7 +328,8 @@
      .new_map(merged0),
      .even_plane(even_plane0),
      .odd_plane(odd_plane0),
@@ -40,7 +40,7 @@
    );
  
    fpa_map_merge merge_bottom (
-@@ -277,7 +280,8 @@
+@@ -342,7 +345,8 @@
      .new_map(merged1),
      .even_plane(even_plane1),
      .odd_plane(odd_plane1),
@@ -50,17 +50,18 @@
    );
  
    wire fl_load = mr_valid & ~hold;
-@@ -297,6 +301,7 @@
+@@ -388,6 +392,7 @@
      fl_covered <= {|mr_coverage[31:24], |mr_coverage[23:16], |mr_coverage[15:8], |mr_coverage[7:0]};
      fl_planes <= {odd_plane1, even_plane1, odd_plane0, even_plane0};
      fl_split <= {split1, split0};
 +    fl_changed <= {changed1, changed0};
    end
  
-   // tile match of FL, refreshed after each refill
+   // a refill merges its entry under a mask, because a variable slice written here becomes a
+Only in b/rtl: fpa_allocator.v.orig
 --- a/rtl/fpa_map_merge.v
 +++ b/rtl/fpa_map_merge.v
-@@ -6,7 +6,8 @@
+@@ -11,7 +11,8 @@
    output reg  [63:0] new_map,
    output wire [2:0]  even_plane,
    output wire [2:0]  odd_plane,
@@ -70,7 +71,7 @@
  );
  
    function [2:0] lowest_free;
-@@ -68,4 +69,33 @@
+@@ -99,4 +100,33 @@
      end
    end
  
@@ -104,3 +105,4 @@
 +  assign changed = even_changed | odd_changed;
 +
  endmodule
+Only in b/rtl: fpa_map_merge.v.orig
