@@ -116,14 +116,16 @@ model:
 four-state:
 	tests/four_state/run.sh
 
-TARGET_ENV = TARGET_VARS=$(ORFS_VARS)
+TARGET_ENV = FLOW_HOME=$(FLOW_HOME) TARGET_VARS=$(ORFS_VARS)
 
 targets: $(BUILD)/3_2_detail_place.odb
 	$(TARGET_ENV) TARGET_DB=$< $(OPENROAD) -exit -no_init tests/targets/check_targets.tcl
 
 targets-fault: $(BUILD)/3_2_detail_place.odb
 	TARGET_DB=$< BAD_DB=$(BUILD)/targets_bad.odb $(OPENROAD) -exit -no_init tests/targets/make_bad.tcl
-	! $(TARGET_ENV) TARGET_DB=$(BUILD)/targets_bad.odb $(OPENROAD) -exit -no_init tests/targets/check_targets.tcl
+	$(TARGET_ENV) TARGET_DB=$(BUILD)/targets_bad.odb $(OPENROAD) -exit -no_init tests/targets/check_targets.tcl > $(BUILD)/logs/targets_fault.log; test $$? -eq 1
+	grep -q "^FAIL macro .* is R180, not upright" $(BUILD)/logs/targets_fault.log
+	grep -q "^FAIL port quad_valid is not on the left edge" $(BUILD)/logs/targets_fault.log
 
 ci:
 	THREADS=$(THREADS) tests/ci.sh
