@@ -94,3 +94,4 @@ cells-fault: $(BUILD)/6_final.odb
 	TARGET_DB=$< BAD_DB=$(BUILD)/cells_bad.odb $(OPENROAD) -exit -no_init tests/targets/make_bad_cells.tcl
 	TARGET_DB=$(BUILD)/cells_bad.odb $(OPENROAD) -exit -no_init tests/targets/check_cells.tcl > $(BUILD)/logs/cells_fault.log; test $$? -eq 1
 	grep -q "^FAIL SLVT share" $(BUILD)/logs/cells_fault.log
+	grep -q "^FAIL hold buffers" $(BUILD)/logs/cells_fault.log

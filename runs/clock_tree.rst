@@ -70,3 +70,51 @@ Clustering                                   Insertion    Spread      Setup afte
 The flow now clusters ten sinks within 20 um, and runs the port-register
 step twice, measuring again after the first pass, because a register moved
 onto its leaf buffer's input in the first pass could still sit late.
+
+Frozen RTL (4070049)
+--------------------
+
+The tree of the frozen RTL, with clusters of ten within 20 um and two passes
+of the port-register step, came out with a wider spread than the tree-only
+trial that chose those settings, and its setup repair stopped at -63.6 ps:
+
+.. code-block:: text
+
+   port registers moved in pass 1: 191 late onto their leaf buffer's input, 525 early behind 62 buffers
+   port registers moved in pass 2: 181 late onto their leaf buffer's input, 73 early behind 11 buffers
+   after the tree, WC setup WNS -159.9 TNS -91978, WC hold WNS -127.1 TNS -66891, BC setup WNS 176.8 TNS 0, BC hold WNS -106.5 TNS -87661
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   after placement, WC setup WNS -63.6 TNS -16718, WC hold WNS 3.9 TNS 0, BC setup WNS 174.0 TNS 0, BC hold WNS -26.7 TNS -297
+   hold buffers 9223, 672.4 um2, 5.31% of 12659.0 um2 of cells
+   core_clk WC: 13774 registers, insertion 339.6 to 477.0 ps, mean 394.8, spread 137.4 ps; 2997 port registers -41.1 to +77.3 ps of the mean; 16 macros +11.9 to +78.8 ps of the mean
+
+The worst setup path after the repair starts at an index-map bank's clock
+pin, 503 ps into the tree at SS, and ends at the FL register, 349 ps in, so
+155 ps of the miss is skew against the allocator loop. The worst hold path
+at FF is a scan hop from an intake entry (gate branch, 220 ps) into the
+index-bank write data, which is no longer gated and sits at 334 ps.
+
+Tree-only trials on the stitched database of this run separated the two
+changes:
+
+================================================  ==========  =============  ===================  =================
+Tree                                              Spread at   Setup after    Port registers       Macros about
+                                                  SS (ps)     the tree (ps)  about the mean (ps)  the mean (ps)
+================================================  ==========  =============  ===================  =================
+One pass, banks on copies of leaf buffers         106.5       -127.0         -27.2 to +35.4       +13.9 to +53.0
+One pass, banks on the leaf buffers' input nets   180.1       -150.0         -29.2 to +52.2       +6.4 to +89.6
+Two passes (the run)                              137.4       -159.9         -41.1 to +77.3       +11.9 to +78.8
+================================================  ==========  =============  ===================  =================
+
+The second pass moves the same late registers up the tree again, and each
+one it hangs on a trunk loads that trunk, so the spread grows. Hanging the
+banks on trunk nets makes them later still for the same reason. The next
+tree goes back to one pass, and the banks need taps of their own, clocked
+ahead of the mean by the margin that their read path lacks, with their
+input hold (50 ps in the macro's view) repaired on the register side.
+
+The reset synchronizer's first stage also fails its length bound by 20 ps.
+The bound counts from the input delay, and that delay is taken at the mean
+arrival through ``at_mean_arrival``, which adds about 420 ps of clock latency
+to a path that has no clock. The reset input needs a plain input delay on the
+clock, without the reference pin.

@@ -91,6 +91,51 @@ the row says otherwise.
      - 0
      -
      - not recorded
+   * - Timing-driven placement trial on the netlist of 14d2cb7
+     - 14d2cb7 with the placement stage of 3c614fd
+     - detailed placement, global route
+     - +0.4
+     - 0
+     - +11.2
+     - 0
+     -
+     - 11,221
+   * - Registered service idle terms
+     - 3c614fd
+     - detailed placement, global route
+     - +0.3
+     - 0
+     - not recorded
+     - 0
+     -
+     - 11,185
+   * - Clock tree on 3c614fd, development build
+     - 3c614fd, intermediate stitching script
+     - clock tree (stage stopped before writing its database)
+     - -1.7
+     - 0.007
+     - +21.9 (SS), +4.5 (FF)
+     -
+     -
+     - 12,439
+   * - Frozen RTL, placement
+     - 4070049
+     - detailed placement, global route
+     - +0.1
+     - 0
+     - not recorded
+     - 0
+     -
+     - 11,395
+   * - Frozen RTL, clock tree
+     - 4070049
+     - clock tree with setup and hold repair
+     - -63.6
+     - -16.7
+     - +3.9 (SS), -26.7 (FF)
+     -
+     -
+     - 12,659
 
 The records:
 
@@ -98,3 +143,4 @@ The records:
 * Write-back drains and the index-map bank hash
 * Mutant run stopped by a part-select
 * Placement timing
+* Clock tree
