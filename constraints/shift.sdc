@@ -43,8 +43,10 @@ set_output_delay {*}$outside -max 5000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 
 # reset
-# the arrival at the clock edge gives the bound below a start point, which an unclocked input lacks
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# The clock edge gives the bound below a start point, which an unclocked input
+# lacks. It is taken at the clock's source, not at the mean arrival, because
+# the bound is a wire length and must not carry the tree's latency.
+set_input_delay -clock [lindex $outside 1] 0 [get_ports rst_n]
 # rst_n is asynchronous at the pin and feeds only the first stage of the reset synchronizer, so its route is bounded in length instead of timed to the clock
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 500
 # the synchronizer resolves an edge of rst_n that lands at any time, so the pin has no hold requirement

@@ -122,10 +122,12 @@ foreach net $trunks {
 }
 
 # macro clock pins on the register tree
-# Each bank gets a copy of a register leaf buffer, fed from that leaf's trunk
-# and placed at the bank's clock pin, so that the bank is clocked with the
-# registers. The trunk chosen is the one whose driver stands nearest the pin,
-# which keeps the added branch short.
+# Each bank gets a copy of a register leaf buffer, placed at the bank's clock
+# pin and fed from one level above that leaf's trunk, so that the bank is
+# clocked a buffer ahead of the registers. Its read data starts the allocator
+# loop, which a late bank clock shortened by up to 155 ps; its input hold is
+# repaired on the register side. The trunk chosen is the one whose driver
+# stands nearest the pin, which keeps the added branch short.
 set index 0
 foreach iterm $macro_clocks {
   set macro [$iterm getInst]
@@ -144,9 +146,14 @@ foreach iterm $macro_clocks {
       }
     }
   }
+  set source_net [[$leaf_buffer findITerm A] getNet]
+  set trunk_driver [driver $source_net]
+  if {$trunk_driver ne "NULL" && [string match BUF* [[[$trunk_driver getInst] getMaster] getName]]} {
+    set source_net [[[$trunk_driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "bank_clock_buffer_$index"]
   set net [odb::dbNet_create $block "bank_clock_$index"]
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [lindex $pin 0] [lindex $pin 1]
@@ -180,58 +187,56 @@ proc port_clock_pins {} {
 }
 set port_buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set index 0
-foreach pass {1 2} {
-  lassign [::clock_arrival::measure core_clk] clock_name arrivals means
-  set early {}
-  set late 0
-  set kept 0
-  foreach name [port_clock_pins] {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || ![dict exists $arrivals $pin]} continue
-    set offsets {}
-    dict for {corner time} [dict get $arrivals $pin] {
-      lappend offsets [expr {[sta::time_sta_ui $time] - [sta::time_sta_ui [dict get $means $corner]]}]
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver [driver [$iterm getNet]]
-    set leaf_buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-    if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-      if {[tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] > $port_window} {
-        incr kept
-      }
-      continue
-    }
-    set lowest [tcl::mathfunc::min {*}$offsets]
-    set highest [tcl::mathfunc::max {*}$offsets]
-    if {$highest > $port_window && $lowest > 0} {
-      $iterm disconnect
-      $iterm connect [[$leaf_buffer findITerm A] getNet]
-      incr late
-    } elseif {$lowest < -$port_window && $highest < 0} {
-      dict lappend early [[$iterm getNet] getName] [list $name $iterm]
-    }
+lassign [::clock_arrival::measure core_clk] clock_name arrivals means
+set early {}
+set late 0
+set kept 0
+foreach name [port_clock_pins] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || ![dict exists $arrivals $pin]} continue
+  set offsets {}
+  dict for {corner time} [dict get $arrivals $pin] {
+    lappend offsets [expr {[sta::time_sta_ui $time] - [sta::time_sta_ui [dict get $means $corner]]}]
   }
-  dict for {net_name members} $early {
-    set points [lmap member $members {center [[lindex $member 1] getInst]}]
-    set buffer [odb::dbInst_create $block $port_buffer_master "port_clock_buffer_$index"]
-    set net [odb::dbNet_create $block "port_clock_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $net_name]
-    [$buffer findITerm Y] connect $net
-    foreach member $members {
-      set iterm [lindex $member 1]
-      $iterm disconnect
-      $iterm connect $net
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [driver [$iterm getNet]]
+  set leaf_buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    if {[tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] > $port_window} {
+      incr kept
     }
-    $buffer setLocation [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
-      [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    $buffer setPlacementStatus PLACED
-    incr index
+    continue
   }
-  puts "port registers moved in pass $pass: $late late onto their leaf buffer's input, [tcl::mathop::+ 0 {*}[lmap members [dict values $early] {llength $members}]] early behind [dict size $early] buffers, $kept outside the window on gated leaves"
-  detailed_placement
-  estimate_parasitics -placement
+  set lowest [tcl::mathfunc::min {*}$offsets]
+  set highest [tcl::mathfunc::max {*}$offsets]
+  if {$highest > $port_window && $lowest > 0} {
+    $iterm disconnect
+    $iterm connect [[$leaf_buffer findITerm A] getNet]
+    incr late
+  } elseif {$lowest < -$port_window && $highest < 0} {
+    dict lappend early [[$iterm getNet] getName] [list $name $iterm]
+  }
 }
+dict for {net_name members} $early {
+  set points [lmap member $members {center [[lindex $member 1] getInst]}]
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "port_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $net
+  foreach member $members {
+    set iterm [lindex $member 1]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "port registers moved: $late late onto their leaf buffer's input, [tcl::mathop::+ 0 {*}[lmap members [dict values $early] {llength $members}]] early behind [dict size $early] buffers, $kept outside the window on gated leaves"
+detailed_placement
+estimate_parasitics -placement
 
 # constraints against the built tree
 set ::clock_tree_built 1

@@ -74,6 +74,12 @@ if {$antenna_violations} {
 # nets are routed again around the legalised cells.
 estimate_parasitics -global_routing
 report_corners "after global route"
+
+# setup with routed parasitics
+# The routed wire lengths cost setup again, so the failing endpoints are
+# repaired once more before the hold round.
+repair_timing -setup -skip_last_gasp -verbose
+report_corners "after setup repair"
 set hold_before [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] hold*]]
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
