@@ -118,3 +118,59 @@ The bound counts from the input delay, and that delay is taken at the mean
 arrival through ``at_mean_arrival``, which adds about 420 ps of clock latency
 to a path that has no clock. The reset input needs a plain input delay on the
 clock, without the reference pin.
+
+Bank clocks a level up (development build after the freeze)
+-----------------------------------------------------------
+
+A second build of the frozen RTL took the changes above: one pass of the
+port-register step, each bank's clock buffer fed from one level above its
+leaf's trunk, the reset input delay taken at the clock source, and a round
+of setup repair at global route ahead of the hold round. It ran beside the
+frozen build on six threads and is recorded here through global route.
+
+.. code-block:: text
+
+   after setup repair, WC setup WNS -18.4 TNS -69, ...
+   after placement, WC setup WNS -18.6 TNS -174, WC hold WNS 16.9 TNS 0, BC setup WNS 172.8 TNS 0, BC hold WNS 7.2 TNS 0
+   hold buffers 6825, 497.5 um2, 3.98% of 12509.6 um2 of cells
+   core_clk WC: 13774 registers, insertion 339.6 to 462.8 ps, mean 394.9, spread 123.2 ps; 2997 port registers -29.3 to +48.3 ps of the mean; 16 macros -19.4 to +19.2 ps of the mean
+   after global route, WC setup WNS -69.4 TNS -12591, WC hold WNS -9.7 TNS -43, BC setup WNS 176.8 TNS 0, BC hold WNS -54.0 TNS -5557
+   after setup repair, WC setup WNS -36.1 TNS -605, ...
+
+===================================  ===============  ===============
+After the tree and its repair        Frozen build     This build
+===================================  ===============  ===============
+Setup at SS (ps)                     -63.6            -18.6
+Setup TNS (ns)                       -16.7            -0.17
+Hold at FF (ps)                      -26.7            +7.2
+Hold buffers (share of cell area)    5.31%            3.98%
+Banks about the mean at SS (ps)      +11.9 to +78.8   -19.4 to +19.2
+Port registers about the mean (ps)   -41.1 to +77.3   -29.3 to +48.3
+===================================  ===============  ===============
+
+The banks now sit about the mean, and the allocator loop lost its skew. A
+few port registers are still late by up to 48 ps, on leaves that the single
+pass moved and that stayed late.
+
+Its global route also ended without overflow, and the round of setup repair
+there halved the loss that the routed parasitics brought:
+
+.. code-block:: text
+
+   overflow: 0 at the end of the route, antenna violations: 0, hold buffers added: 2352
+   after global route, WC setup WNS -36.6 TNS -849, WC hold WNS 31.0 TNS 0, BC setup WNS 176.8 TNS 0, BC hold WNS 9.9 TNS 0
+   core_clk WC: ... spread 161.3 ps; 2997 port registers -35.4 to +70.7 ps of the mean; 16 macros -20.8 to +10.1 ps of the mean
+
+=======================  ===============  ===============
+After global route       Frozen build     This build
+=======================  ===============  ===============
+Setup at SS (ps)         -141.4           -36.6
+Setup TNS (ns)           -90.8            -0.85
+Hold at SS / FF (ps)     +25.4 / +8.5     +31.0 / +9.9
+Hold buffers added       4,949            2,352
+=======================  ===============  ===============
+
+The clock spread still grows from the tree's estimate to the routed one (123
+to 161 ps here, 137 to 179 ps in the frozen build), and the late port
+registers with it, so the port-register step must leave more room or run
+again after global route.
