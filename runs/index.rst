@@ -136,6 +136,33 @@ the row says otherwise.
      -
      -
      - 12,659
+   * - Frozen RTL, global route
+     - 4070049
+     - global route with hold repair
+     - -141.4
+     - -90.8
+     - +25.4 (SS), +8.5 (FF)
+     - 0
+     - detailed routing not finished at this commit
+     - 13,020
+   * - Frozen RTL, second build with the flow of fa2f5c3, clock tree
+     - 4070049 with fa2f5c3's flow
+     - clock tree with setup and hold repair
+     - -18.6
+     - -0.17
+     - +16.9 (SS), +7.2 (FF)
+     -
+     -
+     - 12,510
+   * - Frozen RTL, second build, global route
+     - 4070049 with fa2f5c3's flow
+     - global route with setup and hold repair
+     - -36.6
+     - -0.85
+     - +31.0 (SS), +9.9 (FF)
+     - 0
+     - stopped before detailed routing
+     - 12,698
 
 The records:
 
@@ -144,3 +171,4 @@ The records:
 * Mutant run stopped by a part-select
 * Placement timing
 * Clock tree
+* Routing of the frozen RTL

@@ -10,83 +10,116 @@ macros, and misses and write-backs leave on a credit-based 256-bit fabric
 link. The block is Verilog RTL taken to layout in ASAP7 with
 OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-**The design is not signed off.** The main flow ends at detailed placement,
-where setup timing at the slow corner misses by almost a full period, and
-clock tree, routing, GDS and the whole sign-off run are still open.
+**The design is not signed off.** The frozen RTL (commit 4070049) has been
+built through global routing with no overflow, closed hold and placed setup
+timing met, but setup after global routing misses by 141 ps at the slow
+corner, its detailed routing was still running when this state was
+committed, and there is no GDS or whole sign-off run yet. A second build with
+the flow changes of commit fa2f5c3 reached global routing with setup at
+-36.6 ps.
 
 ![Placed layout](runs/place/place.png)
 
-Placed layout of commit 14d2cb7 (macros green, index-map banks west, color
-banks east, in facing pairs around their pin channels).
+Placed layout of the frozen RTL, commit 4070049 (macros green, index-map
+banks west, color banks east, in facing pairs around their pin channels).
+The congestion map after global routing is runs/route/global_route_congestion.png.
 
 ## Targets and results
 
-Figures are from the runs named in the last column; the run table in runs/ lists them
-with their commits.
+Figures are from the runs named in the last column; the run table in runs/
+lists them with their commits. The layout figures come from the build of the
+frozen RTL (commit 4070049, flow and constraints of that commit).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 0.909 ns, slack >= 0 | WNS -902 ps, TNS -773 ns (placed, ideal clocks) | placement, 14d2cb7 |
-| Hold at SS and FF | slack >= 0 | +11 ps at SS, ideal clocks; FF not run | placement, 14d2cb7 |
-| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | bench `test=workload`, 14d2cb7 |
-| Hit latency, acceptance to beat | <= 11 cycles | 11 (10 before the lane stage was split in 2cc2d5d) | bench `test=workload`, 14d2cb7 |
-| Cells | planned 50,000, bar 100,000 | 74,259 synthesized, 75,305 placed | placement, 14d2cb7 |
-| Starting utilization and aspect | 56%, 1.3:1 | 56.0%, 219.1 x 168.2 um | floorplan, 14d2cb7 |
-| Utilization after placement | | 62.1% | placement, 14d2cb7 |
-| SLVT share of cells | <= 35% | 18.9% at synthesis | synthesis, 14d2cb7 |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 0.909 ns, slack >= 0 | placed (ideal clocks): WNS +0.1 ps, TNS 0; after the tree and repair: -63.6 ps, -16.7 ns; after global route: -141.4 ps, -90.8 ns | frozen build, 4070049 |
+| Same, with the flow of fa2f5c3 | slack >= 0 | after the tree and repair: -18.6 ps, -0.17 ns; after global route: -36.6 ps, -0.85 ns | second build of 4070049 |
+| Hold at SS and FF | slack >= 0 | after global route: +25.4 ps at SS, +8.5 ps at FF | frozen build, 4070049 |
+| Port registers about the mean clock arrival | within 30 ps | after global route: -33 to +120 ps at SS (second build: -35 to +71 ps) | frozen build and second build |
+| Clock spread at SS | | 179 ps after global route (second build 161 ps) | frozen build and second build |
+| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | bench `test=workload`, 4070049 |
+| Hit latency, acceptance to beat | <= 11 cycles | 11 | bench `test=workload`, 4070049 |
+| Coverage over all runs | 90% of lines and branches | 100% (661 of 661 lines, 295 of 295 branches) | `signoff run --only coverage`, 4070049 |
+| Mutants | 85% of 30, 70% of 20 in control logic | check passes; survivors listed below | CI dry run, 1cf9b13 (RTL of 4070049) |
+| Cells | planned 50,000, bar 100,000 | 75,924 synthesized and 16 macros, 77,328 placed, 94,194 after global route | frozen build, 4070049 |
+| Starting utilization and aspect | 56%, 1.3:1 | 56.0%, core 219.888 x 168.750 um, die 37,950.2 um2 | floorplan, 4070049 |
+| Utilization after placement | | 61.0% | placement check, 4070049 |
+| SLVT share of cells | <= 35% | 11.4% of 94,194 cells after global route (second build 13.9%) | `tests/targets/check_cells.tcl` on the global-route databases |
+| Hold buffers | under 10% of cell area | 7.94% after global route (14,172 buffers); second build 5.26% (9,168) | `tests/targets/check_cells.tcl` on the global-route databases |
 | Signal layers | M1 to M7, power M8 and M9 | routing limited to M2 to M7, grid on M1, M2, M5, M8, M9 | flow settings |
-| Global route overflow | 0 | 0 (usage 21.6%) | placement check, 14d2cb7 |
+| Global route overflow | 0 | 0 (usage 34.7%) | frozen build, 4070049 |
+| Antenna violations after global route | 0 | 0 | frozen build, 4070049 |
 | Static IR drop | 3% per rail | not measured | |
-| Hold buffers | under 10% of cell area | not measured | |
+| Scan | 16 chains, shift simulation | 16 chains of 861 or 860, ordered by clock net; shift simulation passes and fails on a cut chain, on the placement of an earlier RTL | development build of the stitching script |
 
 ## Closed and open
 
 Closed:
-- The interface specification, the plan and the design-review table (doc/).
+- The interface specification, the plan and the design-review table (doc/),
+  including the four cases of the second plan review, each with a directed
+  test that passes in both revisions and fails on a faulty copy of the RTL.
 - The Python reference model with its unit tests and generated vectors (model/, tests/cases/).
 - Two Murphi models of the forwarding pipeline and the color-miss replay (model/murphi/, run by `make model`, outside CI).
-- The full RTL at LANES = 6 and the self-checking testbench: all twelve runs pass, coverage passes.
-- Constraints for both modes, and the flow through detailed placement with its checks.
+- The full RTL at LANES = 6 and the self-checking testbench: all twelve runs
+  pass, coverage 100% of lines and branches.
+- RTL freeze at commit 4070049 (plan, section "RTL freeze"): synthesized area
+  21,118.6 um2 with 11,235.8 um2 of macros, 9,547.1 um2 of cells without
+  synthesis buffers, and at 56% starting utilization and 1.3:1 a core of
+  219.888 x 168.750 um in a die of 222.048 x 170.910 um (37,950.2 um2). Later
+  RTL changes need a reason recorded in runs/.
+- Constraints for both modes, and the flow from synthesis to GDS with its own
+  checks; on the frozen RTL it has run through global routing.
+- Placed timing at SS with scan, clock gates, 5% OCV and 30 ps uncertainty:
+  WNS +0.1 ps, TNS 0 on the frozen RTL (run record "Placement timing").
 
 Open, with the reasons in signoff/pending:
-- Setup timing. Splitting the lane stage (2cc2d5d) took the placed WNS from
-  -967 ps (7721716) to -902 ps and TNS from -979 ns to -773 ns. The worst
-  paths are now high-fanout valid and retire nets that slew repair strings
-  into chains of buffers (run record "Placement timing"); the flow needs fanout trees
-  for them before the RTL can be judged at placement.
-- Scan stitching, the scan shift simulation, clock tree, global and detailed
-  routing and the final stage have scripts (flow/route.mk: `make stitch
-  scan-sim scan-sim-fault cts global-route route final`) that have run on a
-  development database of an earlier RTL, but the main flow and CI stop at
-  detailed placement. On that database the tree gave 347 to 449 ps of
-  insertion at SS with port registers within -41 and +36 ps of the mean
-  (outside the plan's 30 ps), global route had no overflow, and after two
-  rounds of hold repair the hold buffers took 8.81% of the cell area, with
-  hold at FF still -26 ps on macro inputs. Most hold buffers feed scan inputs
-  of neighbours under different clock gates, so the chains are to be
-  reordered by clock leaf after the tree. A detailed-route trial stopped
-  after its first iteration with 51,426 violations.
-- RTL freeze, the whole sign-off run, and the functional ECO's physical
-  script. The ECO's RTL patch, its design description and its sign-off
-  configuration exist, and the testbench passes on the patched RTL.
-- Mutants: the check passes (14d2cb7: 30 of 30 and 18 of 20 caught). Of the
-  three survivors of 2ce6552, the dirty-bit one is now caught by the miss run; the
-  configuration one (`packet_waiting` stuck at 1) reads as equivalent at the
-  ports but is not proved; the write-back room one (`group_least[10]` stuck at
-  0, one entry too few counted in one case) still survives: the bench has not
-  yet driven the buffer to the overflow it would cause.
+- Setup timing after the tree. The allocator loop starts at the index-map
+  banks, and in the frozen build their clock pins arrived up to 125 ps after
+  the mean (run records "Clock tree" and "Routing of the frozen RTL"). Commit
+  fa2f5c3 clocks the banks a level higher in the tree, keeps one pass of the
+  port-register step and repairs setup again at global route; a second build
+  of the frozen RTL reached -36.6 ps after global route with it. The rest is
+  for post-route repair on the routed database.
+- Port registers within 30 ps of the mean: the tree puts some 70 to 120 ps
+  late after global route. The own clock check (`make clocks`) fails on
+  every database so far.
+- Detailed routing, fill, GDS, the final netlist and the whole sign-off run
+  (`make signoff`): the frozen build's detailed routing had not finished at
+  this commit. Every check that needs the routed layout stands in
+  signoff/pending.
+- The reset synchronizer's length bound failed by 0.6 ps after global route
+  in the frozen build, because the input delay was taken at the mean clock
+  arrival; fa2f5c3 takes it at the clock source.
+- The functional ECO's physical script. Its RTL patch, design description and
+  sign-off configuration exist, and the testbench passes on the patched RTL,
+  the second review's cases included.
+- Mutant survivors on the frozen RTL: `packet_waiting` stuck at 1 in the
+  configuration decoder reads as equivalent (the packet stays waiting for
+  the cycle in which it is taken) but is not proved; `group_least[10]` stuck
+  at 0 in the write-back room count still survives, because the bench has not
+  driven the buffer to the overflow that it would cause; `service_write`
+  stuck at 1 in an index-map bank turns each eviction read into a write of
+  stale data, which the macro model hides (it returns the old word) and which
+  the fill or the flush overwrites or invalidates before any read, so it
+  also reads as equivalent, not proved.
 
 ## Use
 
 Tools: the machine's `signoff` command, which is the project's sign-off;
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform; Yosys; Verilator;
-Icarus Verilog; Python 3. Rumur (Debian package `rumur`) runs the model check.
+Icarus Verilog; Python 3; KLayout. Rumur (Debian package `rumur`) runs the model check.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, four-state reset check and its fault, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check and its fault |
+| `make ci` | The test command: model tests, four-state reset check and its fault, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check and its fault |
+| `make signoff` | The whole flow to GDS, `signoff run` on every check, and the project's own checks with their faults (tests/signoff.sh); hours |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make place` | Synthesis, floorplan, power grid, scan swap, global and detailed placement |
+| `make place` | Synthesis, floorplan, power grid, scan swap, global and detailed placement, placement check |
+| `make final` | Scan stitching, clock tree, global and detailed routing, fill, final database, netlist, DEF and GDS |
+| `make scan-sim-final`, `make scan-sim-fault` | Scan shift through every chain of the final netlist, and the broken-chain fault |
+| `make clocks`, `make clocks-fault` | Port registers within 30 ps of the mean clock arrival, after global route |
+| `make cells`, `make cells-fault` | SLVT share and hold-buffer area on the final database |
+| `make utilization-final`, `make utilization-fault` | Utilization and the ECO room at the index-map interface |
 | `make model` | The Murphi models |
 | `make vectors` | Regenerates the reference model's vector files in tests/cases/ |
 | `eco/apply.sh` | Copies the RTL to build/eco/rtl and applies the ECO patch |
