@@ -14,7 +14,11 @@ stitching script, so `make` does not rebuild that database exactly.
    after setup repair, WC setup WNS -0.2 TNS -0, WC hold WNS -72.0 TNS -63982, BC setup WNS 191.5 TNS 0, BC hold WNS -86.6 TNS -91877
 
 Setup repair reached -47 ps within about 20 minutes and then worked through
-the 1,121 failing endpoints for another 25 before it closed. Two causes lay
+the 1,121 failing endpoints for another 25 before it closed. The stage then
+stopped at its last lines, before writing its database, with ``invalid
+command name "nets,"``: the script had been edited while the stage ran, and
+OpenROAD reads a script as it goes. Scripts are not edited while a stage that
+reads them runs. Two causes lay
 under the failing paths.
 
 Clock gates clocked early. The tree builder balances a gate's registers with
