@@ -281,6 +281,14 @@ choice made late in the cycle.
 The flow leaves ``scan_en`` free, and each mode's constraints set it by case
 analysis.
 
+The clock tree is built for the registers alone, in clusters of ten sinks
+within 20 um, with its wires estimated on M5 and a double-width, double-space
+rule on its trunks. The macro clock pins are then hung on it, each through a
+copy of a leaf buffer at the pin, fed from one level above the nearest
+register leaf, so that a bank is clocked about one buffer ahead of the
+registers that its read data reaches. The banks' input hold is repaired on the
+register side.
+
 Floorplan
 ---------
 
