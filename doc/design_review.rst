@@ -121,7 +121,9 @@ that exercises the case.
        packet arrives. A write-back started then would miss the newest maps.
      - none
      - Already handled. The miss and the packet wait until the write-back buffer is empty.
-     - ``test=pileup`` (case 3, eviction and flush) on both revisions
+     - ``test=pileup`` (case 3, eviction and flush) on both revisions. The test does not
+       fail when only the empty-buffer term is removed, because the buffer drains while the
+       missing quad waits in MA; it fails when the lanes' idle term is removed as well.
    * - Later, in a second review. Two quads back to back cover different samples of one pixel and
        no later quad reads the bank, so the first entry could drain as the second merges into it.
      - none
