@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage 5_2_detail_route.odb
+read_stage 5_4_eco.odb
 
 # fill
 # Only plain fillers go in after routing: the decap cells carry metal that

@@ -1,6 +1,6 @@
 # scan stitching, clock tree and routing
 
-.PHONY: stitch cts global-route route final scan-sim scan-sim-final scan-sim-fault
+.PHONY: stitch cts global-route route eco-clock eco final scan-sim scan-sim-final scan-sim-fault
 
 CORNER_SETUP := flow/corners.tcl
 
@@ -33,7 +33,35 @@ $(BUILD)/stamps/detail_route: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/detail_route
 	$(call STAGE,detail_route)
 
-$(BUILD)/stamps/final: $(BUILD)/5_2_detail_route.odb FORCE
+# repair rounds on the routed database, each on parasitics extracted from it:
+# port registers about the mean clock arrival, then setup and hold
+$(BUILD)/stamps/extract_route: $(BUILD)/5_2_detail_route.odb FORCE
+	$(call stamp,$< flow/extract.tcl $(COMMON),)
+
+$(BUILD)/5_2_detail_route.spef: export EXTRACT_STAGE = 5_2_detail_route
+$(BUILD)/5_2_detail_route.spef: $(BUILD)/stamps/extract_route
+	$(call STAGE,extract)
+
+$(BUILD)/stamps/eco_clock: $(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_detail_route.spef FORCE
+	$(call stamp,$^ flow/eco_clock.tcl flow/eco_ports.tcl flow/eco_common.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),)
+
+$(BUILD)/5_3_eco_clock.odb: $(BUILD)/stamps/eco_clock
+	$(call STAGE,eco_clock)
+
+$(BUILD)/stamps/extract_eco_clock: $(BUILD)/5_3_eco_clock.odb FORCE
+	$(call stamp,$< flow/extract.tcl $(COMMON),)
+
+$(BUILD)/5_3_eco_clock.spef: export EXTRACT_STAGE = 5_3_eco_clock
+$(BUILD)/5_3_eco_clock.spef: $(BUILD)/stamps/extract_eco_clock
+	$(call STAGE,extract)
+
+$(BUILD)/stamps/eco: $(BUILD)/5_3_eco_clock.odb $(BUILD)/5_3_eco_clock.spef FORCE
+	$(call stamp,$^ flow/eco.tcl flow/eco_common.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),)
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/stamps/eco
+	$(call STAGE,eco)
+
+$(BUILD)/stamps/final: $(BUILD)/5_4_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(COMMON),)
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final
@@ -43,6 +71,8 @@ stitch: $(BUILD)/3_3_scan_stitch.odb
 cts: $(BUILD)/4_1_cts.odb
 global-route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_2_detail_route.odb
+eco-clock: $(BUILD)/5_3_eco_clock.odb
+eco: $(BUILD)/5_4_eco.odb
 final: $(BUILD)/6_final.odb
 
 # scan shift through every chain, and once through a chain with a flop bypassed
@@ -68,10 +98,21 @@ signoff: $(BUILD)/6_final.odb
 
 # clock arrival at the port registers after the tree, and its fault
 CLOCK_CHECK = FLOW_HOME=$(FLOW_HOME) ORFS_VARS=$(ORFS_VARS) $(OPENROAD) -exit -no_init -threads $(THREADS) tests/clock/check_clock.tcl
-.PHONY: clocks clocks-fault utilization utilization-final utilization-fault
+.PHONY: clocks clocks-final clocks-fault utilization utilization-final utilization-fault
 
 clocks: $(BUILD)/5_1_global_route.odb
 	CLOCK_DB=$< $(CLOCK_CHECK)
+
+# the final database with its own extracted parasitics
+$(BUILD)/stamps/extract_final: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$< flow/extract.tcl $(COMMON),)
+
+$(BUILD)/6_final.spef: export EXTRACT_STAGE = 6_final
+$(BUILD)/6_final.spef: $(BUILD)/stamps/extract_final
+	$(call STAGE,extract)
+
+clocks-final: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	CLOCK_DB=$< CLOCK_SPEF=$(BUILD)/6_final.spef $(CLOCK_CHECK)
 
 clocks-fault: $(BUILD)/5_1_global_route.odb
 	CLOCK_DB=$< BAD_DB=$(BUILD)/clock_bad.odb $(OPENROAD) -exit -no_init tests/clock/make_bad.tcl

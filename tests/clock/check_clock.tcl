@@ -21,9 +21,10 @@ if {[catch {
   }
 
   # parasitics
-  # A database from global routing brings its routes back with it, and one
-  # with only some nets routed fails; an earlier one is estimated from
-  # placement.
+  # A routed database is read with the parasitics extracted from it (CLOCK_SPEF,
+  # for both corners). A database from global routing brings its routes back
+  # with it, and one with only some nets routed fails; an earlier one is
+  # estimated from placement.
   set guided 0
   foreach net [$block getNets] {
     if {[llength [$net getGuides]]} {
@@ -33,7 +34,12 @@ if {[catch {
   if {$guided && ![grt::have_routes]} {
     error "$guided nets have global routes but others have none"
   }
-  if {[grt::have_routes]} {
+  if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    foreach corner {WC BC} {
+      read_spef -corner $corner $::env(CLOCK_SPEF)
+    }
+    set parasitics "extraction, $::env(CLOCK_SPEF)"
+  } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set parasitics "global route"
   } else {
