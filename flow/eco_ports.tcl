@@ -7,15 +7,17 @@
 # hung on trunk nets load those trunks. Each port register more than
 # port_window from the mean at either corner names one fix:
 #
-#   gate   a register below a clock gate (through buffers only): the gate's
-#          clock pin moves up to its driver's input net when late, or goes
-#          behind a buffer of its own when early;
 #   split  late registers on a trunk net (its driver also drives tree
 #          buffers): they move to a new buffer like the trunk's driver, fed
 #          from that driver's input net, which also unloads the trunk;
 #   climb  late registers on a leaf net: they move up to the leaf buffer's
 #          input net;
-#   delay  early registers on a net: they go behind a buffer of their own.
+#   delay  early registers on a net: they go behind a buffer of their own;
+#   gate   a register below a clock gate (through buffers only): the gate's
+#          clock pin moves up to its driver's input net when late, or goes
+#          behind a buffer of its own when early.
+#
+# The fixes on the register's own net come first, then the gate's.
 #
 # A fix changes the tree's loads as well as its own registers, so each fix is
 # applied, the clock is timed again, and the fix is kept only if it lowers
@@ -103,48 +105,55 @@ proc better {new old} {
   return 0
 }
 
-# the fix that a port register names: {kind key}
-proc fix_for {name offsets} {
+# the fixes that a port register names, nearest first: a list of
+# {kind key late}
+proc fixes_for {name offsets} {
   set sink [sta::sta_to_db_pin [sta::find_pin $name]]
   set late [expr {[tcl::mathfunc::min {*}$offsets] > 0}]
   set early [expr {[tcl::mathfunc::max {*}$offsets] < 0}]
   if {!$late && !$early} {
     return {}
   }
-  # a clock gate above, through buffers only
+  set fixes {}
   set net [$sink getNet]
+  set source [driver_of $net]
+  if {$source ne "NULL" && [string match BUF* [master_of $source]]} {
+    if {$early} {
+      lappend fixes [list delay [$net getName] 0]
+    } else {
+      set kind climb
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match {BUF*} [master_of $iterm]]} {
+          set kind split
+        }
+      }
+      lappend fixes [list $kind [$net getName] 1]
+    }
+  }
+  # a clock gate above, through buffers only
   for {set depth 0} {$depth < 4} {incr depth} {
     set source [driver_of $net]
     if {$source eq "NULL"} break
     if {[string match ICG* [master_of $source]]} {
-      return [list gate [[$source getInst] getName] $late]
+      lappend fixes [list gate [[$source getInst] getName] $late]
+      break
     }
     if {![string match BUF* [master_of $source]]} break
     set net [[[$source getInst] findITerm A] getNet]
   }
-  set net [$sink getNet]
-  set source [driver_of $net]
-  if {$source eq "NULL" || ![string match BUF* [master_of $source]]} {
-    return {}
-  }
-  if {$early} {
-    return [list delay [$net getName] 0]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match {BUF*} [master_of $iterm]]} {
-      return [list split [$net getName] 1]
-    }
-  }
-  return [list climb [$net getName] 1]
+  return $fixes
 }
 
-# port registers of a fix that lie outside the window, late or early as the fix
+# port registers of a fix that lie outside the window
 proc fix_sinks {outside kind key} {
   set sinks {}
   foreach item $outside {
     lassign $item worst name offsets
-    if {[lrange [fix_for $name $offsets] 0 1] eq [list $kind $key]} {
-      lappend sinks [sta::sta_to_db_pin [sta::find_pin $name]]
+    foreach fix [fixes_for $name $offsets] {
+      if {[lrange $fix 0 1] eq [list $kind $key]} {
+        lappend sinks [sta::sta_to_db_pin [sta::find_pin $name]]
+        break
+      }
     }
   }
   return $sinks
@@ -272,20 +281,21 @@ for {set round 0} {$round < $port_rounds && [llength $outside]} {incr round} {
   set changed 0
   foreach item $outside {
     lassign $item worst name offsets
-    set fix [fix_for $name $offsets]
-    if {![llength $fix] || [dict exists $tried [lrange $fix 0 1]]} continue
-    dict set tried [lrange $fix 0 1] 1
-    lassign $fix kind key late
-    set ::port_touched {}
-    set undo [apply_fix $kind $key $late $current]
-    if {![llength $undo]} continue
-    refresh_parasitics
-    set after [ports_outside]
-    if {[better [score $after] [score $current]]} {
-      lappend kept "$kind $key: [join [score $current] { }] -> [join [score $after] { }]"
-      set current $after
-      set changed 1
-    } else {
+    foreach fix [fixes_for $name $offsets] {
+      if {[dict exists $tried [lrange $fix 0 1]]} continue
+      dict set tried [lrange $fix 0 1] 1
+      lassign $fix kind key late
+      set ::port_touched {}
+      set undo [apply_fix $kind $key $late $current]
+      if {![llength $undo]} continue
+      refresh_parasitics
+      set after [ports_outside]
+      if {[better [score $after] [score $current]]} {
+        lappend kept "$kind $key: [join [score $current] { }] -> [join [score $after] { }]"
+        set current $after
+        set changed 1
+        break
+      }
       {*}$undo
       refresh_parasitics
       incr undone
@@ -300,4 +310,12 @@ set port_summary "port registers (beyond $port_limit ps, worst ps, beyond $port_
 puts $port_summary
 foreach line $kept {
   puts "  kept $line"
+}
+foreach item [lrange $outside 0 19] {
+  lassign $item worst name offsets
+  set sink [sta::sta_to_db_pin [sta::find_pin $name]]
+  set source [driver_of [$sink getNet]]
+  puts [format "  left %s %s, fix %s, on %s driven by %s" $name \
+    [join [lmap offset $offsets {format %+.1f $offset}] /] [lmap fix [fixes_for $name $offsets] {lrange $fix 0 1}] \
+    [[$sink getNet] getName] [expr {$source eq "NULL" ? "nothing" : [iterm_name $source]}]]
 }
