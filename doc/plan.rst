@@ -351,7 +351,14 @@ Every input is registered in the cycle in which it arrives, and every output
 comes from a flip-flop. Every port register is clocked within 30 ps of the
 mean clock arrival at the registers, from which the port budgets count. After
 the tree, a port register that is late moves onto the input of its leaf
-buffer and an early one gets a buffer of its own. The scan ports are timed in
+buffer and an early one gets a buffer of its own. The routed clock nets move
+the arrivals again by up to 40 ps, so after detailed routing a repair round
+measures the port registers on the extracted parasitics and tries one fix at
+a time (a late trunk's registers split onto a buffer of their own, a late
+leaf's registers moved up a level, an early net's registers behind a buffer,
+a clock gate moved up or behind a buffer), keeping a fix only if the timed
+arrivals improve and no bank is clocked more than 20 ps after the mean. A
+setup and hold round on freshly extracted parasitics follows it. The scan ports are timed in
 ``shift`` only, and ``rst_n`` enters only the first stage of the
 synchronizer.
 

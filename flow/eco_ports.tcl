@@ -24,11 +24,15 @@
 # the count of port registers beyond port_limit (the specification's 30 ps),
 # or keeps that count and lowers the worst offset, or keeps both and lowers
 # the count beyond the window. Otherwise it is undone. The fixes are tried
-# worst first, in up to port_rounds rounds.
+# worst first, in up to port_rounds rounds. A fix that would clock a bank
+# more than 2 ps later than macro_guard after the mean, or than the latest
+# bank at the start, is undone too: a bank's read data starts the allocator
+# loop.
 
 set port_window 22.0
 set port_limit 30.0
-set port_rounds 3
+set macro_guard 20.0
+set port_rounds 2
 
 proc port_clock_pins {} {
   set inputs {}
@@ -77,6 +81,14 @@ proc ports_outside {} {
     set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
     if {$worst > $::port_window} {
       lappend outside [list $worst $name $offsets]
+    }
+  }
+  # the latest bank clock against the mean, kept for the guard below
+  set ::macro_late -1e9
+  foreach name $::macro_clock_pins {
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+    dict for {corner time} [dict get $times core_clk] {
+      set ::macro_late [expr {max($::macro_late, [sta::time_sta_ui $time] - [sta::time_sta_ui [dict get $means $corner]])}]
     }
   }
   return [lsort -real -decreasing -index 0 $outside]
@@ -171,7 +183,9 @@ proc move_pin {pin net} {
 }
 
 # The nets that a fix or its undo touched get new estimated parasitics; every
-# other net keeps the parasitics that were read.
+# other net keeps the parasitics that were read. The delays are then computed
+# afresh: without that, an undone fix was timed up to 7 ps away from the
+# state before it.
 proc refresh_parasitics {} {
   foreach name [lsort -unique $::port_touched] {
     set net [sta::find_net $name]
@@ -180,6 +194,7 @@ proc refresh_parasitics {} {
     }
   }
   set ::port_touched {}
+  sta::delays_invalid
 }
 
 proc middle {iterms} {
@@ -271,8 +286,15 @@ proc remove_buffer_fix {pins net buffer} {
 set ::port_index 0
 set ::port_touched {}
 set ::port_pins [port_clock_pins]
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::macro_clock_pins "[$inst getName]/clk"
+  }
+}
 set outside [ports_outside]
 set current $outside
+set macro_start $::macro_late
 set port_start [score $outside]
 set kept {}
 set undone 0
@@ -290,8 +312,8 @@ for {set round 0} {$round < $port_rounds && [llength $outside]} {incr round} {
       if {![llength $undo]} continue
       refresh_parasitics
       set after [ports_outside]
-      if {[better [score $after] [score $current]]} {
-        lappend kept "$kind $key: [join [score $current] { }] -> [join [score $after] { }]"
+      if {[better [score $after] [score $current]] && $::macro_late <= max($macro_start, $::macro_guard) + 2.0} {
+        lappend kept [format "%s %s: %s -> %s, latest bank %+.1f ps" $kind $key [join [score $current] { }] [join [score $after] { }] $::macro_late]
         set current $after
         set changed 1
         break
@@ -299,14 +321,17 @@ for {set round 0} {$round < $port_rounds && [llength $outside]} {incr round} {
       {*}$undo
       refresh_parasitics
       incr undone
+      set tried_score [score $after]
       set current [ports_outside]
+      puts [format "  undone %s %s: %s, back to %s" $kind $key [join $tried_score { }] [join [score $current] { }]]
     }
   }
   set outside [ports_outside]
   set current $outside
   if {!$changed} break
 }
-set port_summary "port registers (beyond $port_limit ps, worst ps, beyond $port_window ps): [join $port_start { }] before, [join [score $outside] { }] after; [llength $kept] fixes kept, $undone undone"
+set port_summary [format "port registers (beyond %.0f ps, worst ps, beyond %.0f ps): %s before, %s after; %d fixes kept, %d undone; latest bank %+.1f ps after the mean" \
+  $port_limit $port_window [join $port_start { }] [join [score $outside] { }] [llength $kept] $undone $::macro_late]
 puts $port_summary
 foreach line $kept {
   puts "  kept $line"
