@@ -5,7 +5,13 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set reports $::env(BUILD)/reports
-detailed_route -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# DRT_END_ITER, when set, ends the router after that many iterations, so that
+# a route that does not converge still gives a database and a marker report.
+set end_iteration {}
+if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+  set end_iteration [list -droute_end_iter $::env(DRT_END_ITER)]
+}
+detailed_route -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$end_iteration
 
 # remaining violations by kind
 set violations {}

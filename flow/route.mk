@@ -27,8 +27,11 @@ $(BUILD)/stamps/global_route: $(BUILD)/4_1_cts.odb FORCE
 $(BUILD)/5_1_global_route.odb: $(BUILD)/stamps/global_route
 	$(call STAGE,global_route)
 
+# iterations of the detailed router; empty for the router's own limit
+export DRT_END_ITER ?=
+
 $(BUILD)/stamps/detail_route: $(BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$< flow/detail_route.tcl $(COMMON),)
+	$(call stamp,$< flow/detail_route.tcl $(COMMON),$(DRT_END_ITER))
 
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/detail_route
 	$(call STAGE,detail_route)
