@@ -1,5 +1,6 @@
 source flow/common.tcl
-read_stage 5_4_eco.odb
+# FINAL_INPUT: the repaired database, or the routed one when the repair rounds are skipped
+read_stage $::env(FINAL_INPUT).odb
 
 # fill
 # Only plain fillers go in after routing: the decap cells carry metal that

@@ -64,8 +64,13 @@ $(BUILD)/stamps/eco: $(BUILD)/5_3_eco_clock.odb $(BUILD)/5_3_eco_clock.spef FORC
 $(BUILD)/5_4_eco.odb: $(BUILD)/stamps/eco
 	$(call STAGE,eco)
 
-$(BUILD)/stamps/final: $(BUILD)/5_4_eco.odb FORCE
-	$(call stamp,$< flow/final.tcl $(COMMON),)
+# ROUTED_REPAIR = 0 takes the final stage straight from detailed routing, for a route
+# that is not clean enough for the repair rounds
+export ROUTED_REPAIR ?= 1
+export FINAL_INPUT := $(if $(filter 0,$(ROUTED_REPAIR)),5_2_detail_route,5_4_eco)
+
+$(BUILD)/stamps/final: $(BUILD)/$(FINAL_INPUT).odb FORCE
+	$(call stamp,$< flow/final.tcl $(COMMON),$(FINAL_INPUT))
 
 $(BUILD)/6_final.odb: $(BUILD)/stamps/final
 	$(call STAGE,final)
