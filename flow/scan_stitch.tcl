@@ -232,6 +232,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set source_master [[$source_inst getMaster] getName]
   if {[string match TIE* $source_master]} {
     $port disconnect
+    # Synthesis may have given the tie's other constant loads to this net. It
+    # loses the port's name, which the written netlist would otherwise join
+    # to the port, giving the port two drivers.
+    $port_net rename "scan_out_tie_$chain"
     set port_net [odb::dbNet_create $block "scan_out_port\[$chain\]"]
     $port connect $port_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]

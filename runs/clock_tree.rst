@@ -178,3 +178,43 @@ The clock spread still grows from the tree's estimate to the routed one (123
 to 161 ps here, 137 to 179 ps in the frozen build), and the late port
 registers with it, so the port-register step must leave more room or run
 again after global route.
+
+Port registers on the routed database
+=====================================
+
+The own clock check on the third build's global-route database (commit
+96f4214) fails as before: 142 port registers at SS and 173 at FF lie more
+than 30 ps from the mean, the worst +70.7 ps (SS) and +76.9 ps (FF). They
+fall in two groups: registers that the tree stage moved onto a trunk net and
+that now load it (``clknet_4_0_0``, ``4_1_0`` and ``4_2_0``, 62 to 81 pins and
+50 to 80 um of wire each), and the leaves below the intake entries' clock
+gates, a level deeper than the ungated leaves.
+
+The port-register round (flow/eco_ports.tcl, sourced by the first repair
+round on the routed database) was tried on the stage databases of this
+build, each trial in a session of its own. Its forms and what each did:
+
+=============================================  ====================  =============================  ==========================
+Form                                           Database, parasitics  Before (beyond 30 ps, worst)   After
+=============================================  ====================  =============================  ==========================
+One pass, each sink up to the level whose      tree, placement       137 beyond 22 ps, 48.3 ps      worst 61.8 ps: the moved
+estimated arrival is nearest the mean                                                               sinks load the upper trunks
+Greedy, one fix at a time, timed again,        global route, global  182, 78.0 ps                   14, 52.0 ps (one late leaf
+gate fix only for gated registers              route                                                below a gate left)
+Greedy, fixes on the register's own net        global route, global  182, 78.0 ps                   none beyond 22 ps, but a
+first                                          route                                                bank at +45.8 ps
+Same, with the bank guard and delays           tree, placement       52, 48.3 ps                    0, 29.7 ps; latest bank
+recomputed after each fix                                                                           +26.4 ps (as at the start)
+=============================================  ====================  =============================  ==========================
+
+In the global-route trials the nets that a fix changed had no global route,
+so their estimates are rougher than the rest. A trial of the last form
+without the recomputation showed that est::estimate_parasitic_net alone
+leaves the delays of an undone fix up to 7 ps away from the state before it
+(52 beyond 30 ps, worst 48.3 ps, read 52 and 55.3 ps after one climb and its
+undo, against 52 and 48.3 ps after a full estimate); with sta::delays_invalid
+after each refresh the undo restores the figures exactly, and the last form
+uses it.
+The round has not yet run on a routed database: the capped route of this
+build has 16,822 router markers, and the repair rounds wait for a clean
+route.

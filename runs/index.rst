@@ -163,6 +163,42 @@ the row says otherwise.
      - 0
      - stopped before detailed routing
      - 12,698
+   * - Frozen RTL, third build (new machine), global route
+     - 96f4214 (flow of fa2f5c3)
+     - global route with setup and hold repair; every figure equals the second build's
+     - -36.6
+     - -0.85
+     - +31.0 (SS), +9.9 (FF)
+     - 0
+     - 
+     - 12,698
+   * - Frozen RTL, third build, detailed route
+     - 96f4214
+     - detailed routing stopped in its fourth iteration as not converging
+     - 
+     - 
+     - 
+     - 0
+     - 59,353 / 16,822 / 15,300 markers after iterations 0 / 1 / 2
+     - 
+   * - Frozen RTL, capped detailed route and final stage
+     - 85406d4, ``DRT_END_ITER=1``
+     - detailed routing (two iterations), fill, DEF, netlist, GDS; first whole sign-off run
+     - 
+     - 
+     - 
+     - 0
+     - 16,822 markers (3,211 Rect Only, all on clock-trunk NDR nets)
+     - 
+   * - Port-register round trials
+     - 6e9f1dd (flow/eco_ports.tcl)
+     - tree database, placement parasitics
+     - 
+     - 
+     - 
+     - 
+     - 
+     - port registers beyond 30 ps: 52 (worst 48.3 ps) to 0 (worst 29.7 ps)
 
 The records:
 
@@ -172,3 +208,5 @@ The records:
 * Placement timing
 * Clock tree
 * Routing of the frozen RTL
+* Detailed routing of the frozen RTL
+* Port registers on the routed database

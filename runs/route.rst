@@ -21,3 +21,79 @@ and every one of the 21 worst endpoints is an FL register of the allocator
 loop fed from an index-map bank, whose clock pin now arrives up to 125 ps
 after the mean. The reset synchronizer's length bound is also 0.6 ps short.
 The tree record gives the causes and the changes that follow.
+
+Detailed routing of the frozen RTL
+==================================
+
+The third build of the frozen RTL ran on a new machine from a clean
+``build/`` with the flow of commit 96f4214 (that of fa2f5c3), eight threads
+up to global route. Every figure up to global route equals the second
+build's: after the tree -18.6 ps, TNS -0.17 ns, hold buffers 3.98%; after
+global route no overflow, setup -36.6 ps, TNS -0.85 ns, hold +31.0 / +9.9 ps,
+port registers -35.4 to +70.7 ps of the mean at SS. Detailed routing then ran
+at twelve threads (pin access and track assignment 8 minutes):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 59353.     (iteration 0, 34 min)
+   [INFO DRT-0199]   Number of violations = 16822.     (iteration 1, 41 min)
+   [INFO DRT-0199]   Number of violations = 15300.     (iteration 2, 36 min)
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    266      0    118      0     10      0      5
+   EOL                  0    789      0    233      0    163      0     19      0      1      0
+   Metal Spacing      135    270      0   1294      0    531      0    120      0    103      0
+   NS Metal             0      0      0      0      0      8      0      0      0      0      0
+   Recheck              3    373      0    236      0     24      0      1      0      0      0
+   Rect Only            0      0      0      0      0   2016      0    982      0     25      0
+   Short                0    750     30   1384      5    167      2     16      0      9      0
+   eolKeepOut           0   3549      0    758      0    815      0     81      0      9      0
+
+The second repair iteration removed 9% of the markers, so the run was
+stopped in its fourth iteration as not converging. Two groups stand out. The
+``Rect Only`` markers on M4 to M6 hardly change once the first repair has
+run (5,175 after the first iteration, 3,211 after the second, 3,023 after
+the third). The rest lie on M2 and M3, where global routing had used
+51% and 52% of the capacity, against 5% on M7; the congestion map shows the
+whole logic band between the macro rows hot.
+
+A second run of the same database, capped by ``DRT_END_ITER=1`` (the router
+counts from iteration 0, so it ran two), gave the database, the marker report
+and the GDS for the first whole sign-off run; its figures follow below.
+
+The capped run (commit 85406d4, ``make final THREADS=12 DRT_END_ITER=1``)
+repeated the first run's figures exactly (59,353 and 16,822 markers) and took
+86 minutes at 16.2 GB; fill and the stream took 49 seconds. Its marker report,
+counted by ``flow/drc_summary.py`` (runs/route/detail_route_markers.txt),
+separates the two groups:
+
+.. code-block:: text
+
+   type layer count on_ndr_net on_clock_net
+   Lef58EolKeepOut M2 3912 9 27
+   Rect Only M4 2080 2080 1853
+   Short M3 1491 14 22
+   Metal Spacing M3 1435 5 28
+   Rect Only M5 1094 1094 999
+   Lef58SpacingEndOfLine M2 899 2 5
+   Lef58EolKeepOut M4 892 51 60
+   Short M2 889 17 18
+   Lef58EolKeepOut M3 777 12 24
+   Metal Spacing M4 632 545 485
+   total 16822
+
+Every one of the 3,211 ``Rect Only`` markers and 545 of the 632 M4 spacing
+markers lie on a net with the clock trunks' non-default rule (double width
+and double spacing on M4 to M7, 597 nets): the wide trunk wires meet
+default-width vias and pins in shapes that are not rectangles. About 3,800
+markers therefore go with a trunk rule of double spacing at default width,
+or none. The remaining 12,000 or so are end-of-line, shorts and spacing on
+M2 and M3 in the logic band, worst in the 20 um tiles around x = 140 to
+200 um, y = 100 to 120 um (the color-bank side of the band), where global
+routing reported no overflow at adjustments of 0.35 on M2 and 0.25 on M3.
+The next build judges, at global routing, higher M2 and M3 adjustments that
+move wires onto M5 to M7 (5% used on M7), and at placement, padding in the
+band.
+
+The routed picture (runs/route/final.png) shows the cells and macros of this
+database; its wires were not drawn by the picture script.

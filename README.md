@@ -11,12 +11,21 @@ link. The block is Verilog RTL taken to layout in ASAP7 with
 OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
 **The design is not signed off.** The frozen RTL (commit 4070049) has been
-built through global routing with no overflow, closed hold and placed setup
-timing met, but setup after global routing misses by 141 ps at the slow
-corner, its detailed routing was still running when this state was
-committed, and there is no GDS or whole sign-off run yet. A second build with
-the flow changes of commit fa2f5c3 reached global routing with setup at
--36.6 ps.
+built from scratch through global routing with no overflow, closed hold and
+setup at -36.6 ps (TNS -0.85 ns) at the slow corner, and through detailed
+routing, fill and GDS with the router capped at two iterations: detailed
+routing does not converge (59,353, 16,822 and 15,300 router markers after
+iterations 0, 1 and 2; run record "Detailed routing of the frozen RTL"). A
+fifth of the markers come from the clock trunks' non-default rule, the rest
+from M2 and M3 in the logic band. The first whole sign-off run was started
+on that capped route at commit 85406d4; signoff/pending gives the state of
+each check.
+
+![Routed layout, capped route](runs/route/final.png)
+
+Final database of the capped route of the frozen RTL, commit 85406d4 (cells
+and macros; index-map banks west, color banks east, in facing pairs around
+their pin channels). The placed layout is runs/place/place.png.
 
 ![Placed layout](runs/place/place.png)
 
@@ -35,7 +44,8 @@ frozen RTL (commit 4070049, flow and constraints of that commit).
 | Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 0.909 ns, slack >= 0 | placed (ideal clocks): WNS +0.1 ps, TNS 0; after the tree and repair: -63.6 ps, -16.7 ns; after global route: -141.4 ps, -90.8 ns | frozen build, 4070049 |
 | Same, with the flow of fa2f5c3 | slack >= 0 | after the tree and repair: -18.6 ps, -0.17 ns; after global route: -36.6 ps, -0.85 ns | second build of 4070049 |
 | Hold at SS and FF | slack >= 0 | after global route: +25.4 ps at SS, +8.5 ps at FF | frozen build, 4070049 |
-| Port registers about the mean clock arrival | within 30 ps | after global route: -33 to +120 ps at SS (second build: -35 to +71 ps) | frozen build and second build |
+| Port registers about the mean clock arrival | within 30 ps | after global route: -33 to +120 ps at SS (second and third builds: -35.4 to +70.7 ps at SS, -22.5 to +78.0 ps at FF; 142 and 173 registers beyond 30 ps) | frozen build; `make clocks` on the third build, 96f4214 |
+| Same, after the port-register round | within 30 ps | not yet run on a routed database; on the tree database (placement parasitics): 52 beyond 30 ps (worst 48.3 ps) before, none (worst 29.7 ps) after | trial of flow/eco_ports.tcl, 6e9f1dd |
 | Clock spread at SS | | 179 ps after global route (second build 161 ps) | frozen build and second build |
 | Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | bench `test=workload`, 4070049 |
 | Hit latency, acceptance to beat | <= 11 cycles | 11 | bench `test=workload`, 4070049 |
@@ -48,7 +58,9 @@ frozen RTL (commit 4070049, flow and constraints of that commit).
 | Hold buffers | under 10% of cell area | 7.94% after global route (14,172 buffers); second build 5.26% (9,168) | `tests/targets/check_cells.tcl` on the global-route databases |
 | Signal layers | M1 to M7, power M8 and M9 | routing limited to M2 to M7, grid on M1, M2, M5, M8, M9 | flow settings |
 | Global route overflow | 0 | 0 (usage 34.7%) | frozen build, 4070049 |
-| Antenna violations after global route | 0 | 0 | frozen build, 4070049 |
+| Antenna violations after global route | 0 | 0; the kit has no antenna rules, so the check has nothing to judge | frozen build, 4070049 |
+| Detailed routing | no violation | does not converge: 59,353 / 16,822 / 15,300 router markers after iterations 0 / 1 / 2; the capped route keeps 16,822 (3,211 Rect Only on the clock trunks' NDR, about 12,000 on M2 and M3) | third build, 96f4214, and capped route, 85406d4 |
+| GDS | streamed | 6_final.gds of the capped route (fill, DEF, netlist written) | capped route, 85406d4 |
 | Static IR drop | 3% per rail | not measured | |
 | Scan | 16 chains, shift simulation | 16 chains of 861 or 860, ordered by clock net; shift simulation passes and fails on a cut chain, on the placement of an earlier RTL | development build of the stitching script |
 
@@ -68,7 +80,8 @@ Closed:
   219.888 x 168.750 um in a die of 222.048 x 170.910 um (37,950.2 um2). Later
   RTL changes need a reason recorded in runs/.
 - Constraints for both modes, and the flow from synthesis to GDS with its own
-  checks; on the frozen RTL it has run through global routing.
+  checks; on the frozen RTL it has run from a clean build directory to GDS,
+  with detailed routing capped (commit 85406d4).
 - Placed timing at SS with scan, clock gates, 5% OCV and 30 ps uncertainty:
   WNS +0.1 ps, TNS 0 on the frozen RTL (run record "Placement timing").
 
@@ -78,15 +91,23 @@ Open, with the reasons in signoff/pending:
   the mean (run records "Clock tree" and "Routing of the frozen RTL"). Commit
   fa2f5c3 clocks the banks a level higher in the tree, keeps one pass of the
   port-register step and repairs setup again at global route; a second build
-  of the frozen RTL reached -36.6 ps after global route with it. The rest is
-  for post-route repair on the routed database.
-- Port registers within 30 ps of the mean: the tree puts some 70 to 120 ps
-  late after global route. The own clock check (`make clocks`) fails on
-  every database so far.
-- Detailed routing, fill, GDS, the final netlist and the whole sign-off run
-  (`make signoff`): the frozen build's detailed routing had not finished at
-  this commit. Every check that needs the routed layout stands in
-  signoff/pending.
+  of the frozen RTL reached -36.6 ps after global route with it, and the
+  third build repeated it exactly. The rest is for the setup and hold round
+  on the routed database (flow/eco.tcl), which waits for a clean route.
+- Port registers within 30 ps of the mean: the tree puts some 70 ps late
+  after global route. The own clock check (`make clocks`) fails on every
+  database so far. The port-register round on the routed database
+  (flow/eco_ports.tcl) brought them within 30 ps on the tree database in a
+  trial, but has not run on a routed database.
+- Detailed routing does not converge (run record "Detailed routing of the
+  frozen RTL"). The 3,211 Rect Only markers all lie on the clock trunks'
+  double-width rule, and about 12,000 markers lie on M2 and M3 in the logic
+  band. The next build changes the trunk rule and judges higher M2 and M3
+  global-route adjustments and placement padding at global routing.
+- The whole sign-off run (`make signoff`): run on the capped route of commit
+  85406d4; each check that it fails stands in signoff/pending with its
+  figure. The repair rounds on the routed database (`make eco-clock`,
+  `make eco`) have not run on a routed database.
 - The reset synchronizer's length bound failed by 0.6 ps after global route
   in the frozen build, because the input delay was taken at the mean clock
   arrival; fa2f5c3 takes it at the clock source.
@@ -115,9 +136,12 @@ Icarus Verilog; Python 3; KLayout. Rumur (Debian package `rumur`) runs the model
 | `make signoff` | The whole flow to GDS, `signoff run` on every check, and the project's own checks with their faults (tests/signoff.sh); hours |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make place` | Synthesis, floorplan, power grid, scan swap, global and detailed placement, placement check |
-| `make final` | Scan stitching, clock tree, global and detailed routing, fill, final database, netlist, DEF and GDS |
+| `make final` | Scan stitching, clock tree, global and detailed routing, the two repair rounds on the routed database (port registers, then setup and hold, each on extracted parasitics), fill, final database, netlist, DEF and GDS |
+| `make final DRT_END_ITER=N ROUTED_REPAIR=0` | The same with detailed routing capped at N + 1 iterations and without the repair rounds, for a route that does not converge |
+| `make eco-clock`, `make eco` | The repair rounds alone, up to 5_3_eco_clock.odb and 5_4_eco.odb |
 | `make scan-sim-final`, `make scan-sim-fault` | Scan shift through every chain of the final netlist, and the broken-chain fault |
 | `make clocks`, `make clocks-fault` | Port registers within 30 ps of the mean clock arrival, after global route |
+| `make clocks-final` | The same on the final database with its own extracted parasitics |
 | `make cells`, `make cells-fault` | SLVT share and hold-buffer area on the final database |
 | `make utilization-final`, `make utilization-fault` | Utilization and the ECO room at the index-map interface |
 | `make model` | The Murphi models |
