@@ -45,11 +45,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by the two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "the reset is held inactive while chains shift"
 
 [power]
 workload = "test=workload"

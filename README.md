@@ -54,15 +54,17 @@ frozen RTL (commit 4070049, flow and constraints of that commit).
 | Cells | planned 50,000, bar 100,000 | 75,924 synthesized and 16 macros, 77,328 placed, 94,194 after global route | frozen build, 4070049 |
 | Starting utilization and aspect | 56%, 1.3:1 | 56.0%, core 219.888 x 168.750 um, die 37,950.2 um2 | floorplan, 4070049 |
 | Utilization after placement | | 61.0% | placement check, 4070049 |
-| SLVT share of cells | <= 35% | 11.4% of 94,194 cells after global route (second build 13.9%) | `tests/targets/check_cells.tcl` on the global-route databases |
-| Hold buffers | under 10% of cell area | 7.94% after global route (14,172 buffers); second build 5.26% (9,168) | `tests/targets/check_cells.tcl` on the global-route databases |
+| Utilization of the final database | | 64.5% (cells 12,698.0 um2 beside 11,235.8 um2 of macros in a core of 37,106.1 um2); the ECO room at the index-map interface 36.5 to 44.1% taken | `make utilization-final`, capped route, 85406d4 |
+| SLVT share of cells | <= 35% | 13.9% of 89,417 cells on the final database of the capped route (frozen build after global route: 11.4%) | `make cells`, capped route, 85406d4 |
+| Hold buffers | under 10% of cell area | 5.26% (9,168 buffers, 668.3 of 12,698.0 um2) on the final database of the capped route (frozen build after global route: 7.94%) | `make cells`, capped route, 85406d4 |
 | Signal layers | M1 to M7, power M8 and M9 | routing limited to M2 to M7, grid on M1, M2, M5, M8, M9 | flow settings |
 | Global route overflow | 0 | 0 (usage 34.7%) | frozen build, 4070049 |
 | Antenna violations after global route | 0 | 0; the kit has no antenna rules, so the check has nothing to judge | frozen build, 4070049 |
 | Detailed routing | no violation | does not converge: 59,353 / 16,822 / 15,300 router markers after iterations 0 / 1 / 2; the capped route keeps 16,822 (3,211 Rect Only on the clock trunks' NDR, about 12,000 on M2 and M3) | third build, 96f4214, and capped route, 85406d4 |
 | GDS | streamed | 6_final.gds of the capped route (fill, DEF, netlist written) | capped route, 85406d4 |
+| Whole sign-off run | SIGNOFF PASS | started on the capped route at 85406d4; by this commit it had passed lock, size, design, bench and coverage, and found the checks placement, grid, macros, antenna and crossings clean (their pending rows removed); structure and equiv fail on the scan_out[0] name collision, fixed in scan stitching for the next build; the rest had not reported | `signoff run signoff/fpa.toml`, capped route |
 | Static IR drop | 3% per rail | not measured | |
-| Scan | 16 chains, shift simulation | 16 chains of 861 or 860, ordered by clock net; shift simulation passes and fails on a cut chain, on the placement of an earlier RTL | development build of the stitching script |
+| Scan | 16 chains, shift simulation | 16 chains of 861 or 860, ordered by clock net; shift simulation of the final netlist passes (13,774 flops, 4,096 bits checked); the cut-chain fault was last run on an earlier stitched database | `make scan-sim-final`, capped route, 85406d4 |
 
 ## Closed and open
 
