@@ -97,3 +97,50 @@ band.
 
 The routed picture (runs/route/final.png) shows the cells and macros of this
 database; its wires were not drawn by the picture script.
+
+First whole sign-off run
+------------------------
+
+``signoff run signoff/fpa.toml -j 10`` on the capped route (commit 85406d4,
+build of this record) started at the end of the final stage. The checks that
+had reported when this record was written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 46 s
+   FAIL  antenna      0 of 1 items passed, 48 s      (only the stale pending row; the kit has no antenna rules)
+   OPEN  structure    5 of 6 items passed, 63 s      (scan_out[0] with two drivers)
+   FAIL  placement    4 of 5 items passed, 90 s      (only the stale pending row)
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  bench        15 of 15 items passed, 106 s
+   PASS  coverage     3 of 3 items passed, 118 s
+   OPEN  crossings    3 of 4 items passed, 192 s     (the shift-mode reset entry matched nothing)
+   FAIL  grid         7 of 8 items passed, 402 s     (only the stale pending row)
+   OPEN  equiv        5 of 6 items passed, 474 s     (4 registers differ)
+   FAIL  macros       7 of 8 items passed, 557 s     (only the stale pending row)
+   OPEN  lvs          6 of 7 items passed, 702 s     (490 shorts: VDD to VSS to _000012_ to _000015_, ...)
+   FAIL  parasitics   3 of 4 items passed, 776 s     (only the stale pending row)
+   OPEN  electrical   7 of 13 items passed, 776 s    (slew/func/SS: 62 pins over, worst 0.3704 ns, at most 0.32)
+   OPEN  slack        35 of 36 items passed, 781 s   (setup/func/SS: -0.079042 ns, 634 of 28905 endpoints miss, by 8.776 ns in all)
+   FAIL  corners      11 of 12 items passed, 781 s   (only the stale pending row)
+   FAIL  power        3 of 4 items passed, 818 s     (only the stale pending row)
+
+The worst setup path runs from ``lane_stage.lane_valid[2]`` to
+``color_banks.bank[7].data_q[46]``; setup is 42 ps worse than the estimate
+after global route (-36.6 ps), on a route with violations, so the figure is
+an indication only. Hold is met at every corner in both modes. LVS traces
+the router's shorts into 490 shorted nets, one of them the supply pair.
+
+The structure and equiv misses have one cause. Synthesis gave the constant-0
+D inputs of four ``lane_stage.steer_access`` flops to the tie net that held
+``scan_out[0]`` low, a net named after the port. Stitching moved the port
+onto the chain's output buffer and left the name on the tie net, so the
+written netlist names that net ``scan_out[0]`` beside ``assign scan_out[0] =
+scan_out_port[0]``, which joins the two. Scan stitching now renames the tie
+net (commit bab52fa); a netlist written from a database stitched with it
+names ``scan_out[0]`` only in its assign. The shift-mode reset entry was
+removed, since the tool does not search shift mode, and ``--only crossings``
+then passed its items. The own checks on the same database: scan shift of
+the final netlist passes (16 chains, 13,774 flops), SLVT 13.9% of 89,417
+cells, hold buffers 5.26% of cell area, utilization 64.5%.

@@ -42,6 +42,7 @@ frozen RTL (commit 4070049, flow and constraints of that commit).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 0.909 ns, slack >= 0 | placed (ideal clocks): WNS +0.1 ps, TNS 0; after the tree and repair: -63.6 ps, -16.7 ns; after global route: -141.4 ps, -90.8 ns | frozen build, 4070049 |
+| Same, sign-off timing with extracted parasitics | slack >= 0 | capped route: setup -79.0 ps at SS, TNS -8.78 ns, 634 of 28,905 endpoints; hold met at every corner in both modes | whole sign-off run, capped route, 85406d4 |
 | Same, with the flow of fa2f5c3 | slack >= 0 | after the tree and repair: -18.6 ps, -0.17 ns; after global route: -36.6 ps, -0.85 ns | second build of 4070049 |
 | Hold at SS and FF | slack >= 0 | after global route: +25.4 ps at SS, +8.5 ps at FF | frozen build, 4070049 |
 | Port registers about the mean clock arrival | within 30 ps | after global route: -33 to +120 ps at SS (second and third builds: -35.4 to +70.7 ps at SS, -22.5 to +78.0 ps at FF; 142 and 173 registers beyond 30 ps) | frozen build; `make clocks` on the third build, 96f4214 |
@@ -62,7 +63,7 @@ frozen RTL (commit 4070049, flow and constraints of that commit).
 | Antenna violations after global route | 0 | 0; the kit has no antenna rules, so the check has nothing to judge | frozen build, 4070049 |
 | Detailed routing | no violation | does not converge: 59,353 / 16,822 / 15,300 router markers after iterations 0 / 1 / 2; the capped route keeps 16,822 (3,211 Rect Only on the clock trunks' NDR, about 12,000 on M2 and M3) | third build, 96f4214, and capped route, 85406d4 |
 | GDS | streamed | 6_final.gds of the capped route (fill, DEF, netlist written) | capped route, 85406d4 |
-| Whole sign-off run | SIGNOFF PASS | started on the capped route at 85406d4; by this commit it had passed lock, size, design, bench and coverage, and found the checks placement, grid, macros, antenna and crossings clean (their pending rows removed); structure and equiv fail on the scan_out[0] name collision, fixed in scan stitching for the next build; the rest had not reported | `signoff run signoff/fpa.toml`, capped route |
+| Whole sign-off run | SIGNOFF PASS | started on the capped route at 85406d4; by this commit it had passed lock, size, design, bench and coverage, and found placement, grid, macros, antenna, crossings, parasitics, corners and power clean (their pending rows removed); it fails setup at SS by 79.0 ps (634 endpoints, TNS -8.78 ns; hold met everywhere), slew at 62 pins, LVS on 490 shorts from the router, and structure and equiv on the scan_out[0] name collision (fixed in scan stitching for the next build); the rest had not reported | `signoff run signoff/fpa.toml`, capped route |
 | Static IR drop | 3% per rail | not measured | |
 | Scan | 16 chains, shift simulation | 16 chains of 861 or 860, ordered by clock net; shift simulation of the final netlist passes (13,774 flops, 4,096 bits checked); the cut-chain fault was last run on an earlier stitched database | `make scan-sim-final`, capped route, 85406d4 |
 
