@@ -125,6 +125,7 @@ had reported when this record was written:
    OPEN  slack        35 of 36 items passed, 781 s   (setup/func/SS: -0.079042 ns, 634 of 28905 endpoints miss, by 8.776 ns in all)
    FAIL  corners      11 of 12 items passed, 781 s   (only the stale pending row)
    FAIL  power        3 of 4 items passed, 818 s     (only the stale pending row)
+   FAIL  gatesim      24 of 25 items passed, 932 s   (only the stale pending row)
 
 The worst setup path runs from ``lane_stage.lane_valid[2]`` to
 ``color_banks.bank[7].data_q[46]``; setup is 42 ps worse than the estimate
