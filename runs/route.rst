@@ -126,6 +126,7 @@ had reported when this record was written:
    FAIL  corners      11 of 12 items passed, 781 s   (only the stale pending row)
    FAIL  power        3 of 4 items passed, 818 s     (only the stale pending row)
    FAIL  gatesim      24 of 25 items passed, 932 s   (only the stale pending row)
+   FAIL  ir           2 of 3 items passed, 1228 s    (only the stale pending row; drop VDD 1.45%, VSS 1.28%)
 
 The worst setup path runs from ``lane_stage.lane_valid[2]`` to
 ``color_banks.bank[7].data_q[46]``; setup is 42 ps worse than the estimate

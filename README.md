@@ -63,8 +63,8 @@ frozen RTL (commit 4070049, flow and constraints of that commit).
 | Antenna violations after global route | 0 | 0; the kit has no antenna rules, so the check has nothing to judge | frozen build, 4070049 |
 | Detailed routing | no violation | does not converge: 59,353 / 16,822 / 15,300 router markers after iterations 0 / 1 / 2; the capped route keeps 16,822 (3,211 Rect Only on the clock trunks' NDR, about 12,000 on M2 and M3) | third build, 96f4214, and capped route, 85406d4 |
 | GDS | streamed | 6_final.gds of the capped route (fill, DEF, netlist written) | capped route, 85406d4 |
-| Whole sign-off run | SIGNOFF PASS | started on the capped route at 85406d4; by this commit it had passed lock, size, design, bench and coverage, and found gatesim (the bench on the final netlist), placement, grid, macros, antenna, crossings, parasitics, corners and power clean (their pending rows removed); it fails setup at SS by 79.0 ps (634 endpoints, TNS -8.78 ns; hold met everywhere), slew at 62 pins, LVS on 490 shorts from the router, and structure and equiv on the scan_out[0] name collision (fixed in scan stitching for the next build); the rest had not reported | `signoff run signoff/fpa.toml`, capped route |
-| Static IR drop | 3% per rail | not measured | |
+| Whole sign-off run | SIGNOFF PASS | started on the capped route at 85406d4; by this commit it had passed lock, size, design, bench and coverage, and found gatesim (the bench on the final netlist), placement, grid, macros, antenna, crossings, parasitics, corners, power and ir (VDD 1.45%, VSS 1.28%) clean (their pending rows removed); it fails setup at SS by 79.0 ps (634 endpoints, TNS -8.78 ns; hold met everywhere), slew at 62 pins, LVS on 490 shorts from the router, and structure and equiv on the scan_out[0] name collision (fixed in scan stitching for the next build); the rest had not reported | `signoff run signoff/fpa.toml`, capped route |
+| Static IR drop | 3% per rail | VDD 1.45%, VSS 1.28% at the workload's power, fed from the supply pins on M9 (ir check passes) | whole sign-off run, capped route, 85406d4 |
 | Scan | 16 chains, shift simulation | 16 chains of 861 or 860, ordered by clock net; shift simulation of the final netlist passes (13,774 flops, 4,096 bits checked); the cut-chain fault was last run on an earlier stitched database | `make scan-sim-final`, capped route, 85406d4 |
 
 ## Closed and open
