@@ -108,12 +108,14 @@ while {[llength $pending]} {
   }
 }
 
-# trunks at double width and spacing
+# trunks at double spacing
+# The width table of M4 to M7 admits no double width (M4 takes 24 nm, then
+# 120 nm), so the trunks keep the default width and only gain spacing.
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [[$db getTech] findLayer $name]
-  lappend widths $name [expr {2 * [$layer getWidth] / double($dbu)}]
+  lappend widths $name [expr {[$layer getWidth] / double($dbu)}]
   lappend spacings $name [expr {2 * [$layer getSpacing] / double($dbu)}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
