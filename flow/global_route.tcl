@@ -7,12 +7,14 @@ set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 
 # capacity kept back on each layer
-# M2 carries the cell pin access and keeps most back, so that detailed
-# routing finds room there; the upper layers keep a little less than the
-# platform's 0.25.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.20
+# M2 and M3 carry the cell pin access and keep most back, so that detailed
+# routing finds room there. With 0.35 and 0.25 the router left about 12,000
+# markers on them in the logic band while M7 stood at 5%; these values moved
+# a quarter of that demand to M5 to M7 with no overflow.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.15
 
 # route, and the congestion picture
 # The router runs inside the viewer so that its congestion map is filled. A
