@@ -215,6 +215,17 @@ leaves the delays of an undone fix up to 7 ps away from the state before it
 undo, against 52 and 48.3 ps after a full estimate); with sta::delays_invalid
 after each refresh the undo restores the figures exactly, and the last form
 uses it.
-The round has not yet run on a routed database: the capped route of this
-build has 16,822 router markers, and the repair rounds wait for a clean
-route.
+A further trial ran the round's first part (flow/eco_clock.tcl without its
+routing step, scratch copy, not committed) on the capped route of this
+build, with parasitics extracted from it: 137 port registers beyond 30 ps
+(worst 61.8 ps) before, none (worst 28.0 ps at SS, 20.5 ps at FF) after,
+with 5 fixes kept and 22 undone, in about 40 minutes. The five kept fixes
+left 7 registers beyond 30 ps with the latest bank at +27.7 ps; the undone
+fixes then moved the figures on their own ("undone split
+clknet_4_15_0_clk_regs: 1 30.9 70, back to 1 30.8 69"), to none beyond
+30 ps with the latest bank at +32.2 ps at FF, past the guard's 29.0 ps. A
+net that a fix touches is estimated again and keeps the estimate after the
+undo, so on a routed database each trial replaces extracted parasitics with
+estimated ones. The round's figures are therefore read again from the
+extraction after its routing step. That route had router markers, so these
+figures are an indication.

@@ -199,6 +199,24 @@ the row says otherwise.
      - 
      - 
      - port registers beyond 30 ps: 52 (worst 48.3 ps) to 0 (worst 29.7 ps)
+   * - Frozen RTL, fourth build (trunk spacing rule, higher M2 and M3 adjustments), global route
+     - 01cb8c2
+     - global routing
+     - -51.3
+     - -2.50
+     - +26.4 (FF -16.2)
+     - 0
+     - 
+     - 
+   * - Same, detailed route
+     - 01cb8c2
+     - detailed routing, converged in iteration 8; final stage without the repair rounds (``ROUTED_REPAIR=0``)
+     - -51.1 (extracted)
+     - -2.94
+     - +23.7 (FF -7.8)
+     - 0
+     - 36,650 / 6,331 / 5,002 / 226 / 16 markers after iterations 0 to 4, 0 at the end
+     - 
 
 The records:
 
@@ -209,4 +227,5 @@ The records:
 * Clock tree
 * Routing of the frozen RTL
 * Detailed routing of the frozen RTL
+* Detailed routing with the trunk spacing rule and higher layer adjustments
 * Port registers on the routed database

@@ -146,3 +146,92 @@ removed, since the tool does not search shift mode, and ``--only crossings``
 then passed its items. The own checks on the same database: scan shift of
 the final netlist passes (16 chains, 13,774 flops), SLVT 13.9% of 89,417
 cells, hold buffers 5.26% of cell area, utilization 64.5%.
+
+Detailed routing with the trunk spacing rule and higher layer adjustments
+=========================================================================
+
+Two causes came out of the capped route. The trunk rule asked for double
+width on M4 to M7, but the width table of those layers admits no width
+between the default and five times it (M4: 24 nm, then 120 nm), so every
+trunk wire broke it where it met a via or pin. The trunks now keep the
+default width with double spacing (commit 164c26d). M2 and M3 carried most
+of the rest, with M7 nearly empty, so global routing holds back more of the
+two lower layers (commit 01cb8c2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Adjustment before
+     - After
+   * - M2
+     - 0.35
+     - 0.55
+   * - M3
+     - 0.25
+     - 0.45
+   * - M4
+     - 0.20
+     - 0.30
+   * - M5 to M7
+     - 0.20
+     - 0.15
+
+Both were judged first on the third build's global-route database, rerouted
+globally with the new rule and adjustments (scratch script, not committed):
+no overflow, M2 demand 282k to 205k, M3 485k to 368k, M7 usage 5% to 12%. A
+second set (0.45, 0.35, 0.25, 0.15) moved about half as much. The fourth
+build then ran from scan stitching with the flow of commit 01cb8c2 (eight
+threads up to global route, fourteen from detailed route on), so it also
+carries the scan-stitch fix of bab52fa. The tree repeated the third build's
+figures (-18.6 ps, TNS -0.17 ns). Global routing:
+
+.. code-block:: text
+
+   M2              367173        205444           55.95%             0 /  0 /  0
+   M3              632733        367766           58.12%             0 /  0 /  0
+   M7              781002         87926           11.26%             0 /  0 /  0
+   after global route, WC setup WNS -51.3 TNS -2504, WC hold WNS 26.4 TNS 0, BC setup WNS 170.7 TNS 0, BC hold WNS -16.2 TNS -83
+
+Setup after global route is 15 ps worse than the third build's (-36.6 ps),
+and hold repair at global route left 20 endpoints at FF, worst -16.2 ps at
+``index_banks.bank[6].address_q[0]`` (RSZ-0064). Detailed routing converged:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 36650.    (iteration 0, 30 min)
+   [INFO DRT-0199]   Number of violations = 6331.     (iteration 1, 39 min)
+   [INFO DRT-0199]   Number of violations = 5002.     (iteration 2, 32 min)
+   [INFO DRT-0199]   Number of violations = 226.      (iteration 3, 15 min)
+   [INFO DRT-0199]   Number of violations = 16.       (iteration 4, 2 min)
+   [INFO DRT-0199]   Number of violations = 0.        (iteration 8)
+   router violations: 0, antenna violations: 0
+
+The stage took 7,730 s at 16.3 GB. Iteration 3 is the first in which the
+router rips up only around its markers, and it removed 95% of them; the
+third build was stopped just before it. On parasitics extracted from this
+route (``flow/extract.tcl``):
+
+.. code-block:: text
+
+   after detailed route, WC setup WNS -51.1 TNS -2940, WC hold WNS 23.7 TNS 0, BC setup WNS 177.6 TNS 0, BC hold WNS -7.8 TNS -8
+   core_clk WC: 13774 registers, insertion 308.8 to 448.6 ps, mean 365.9, spread 139.8 ps; 2997 port registers -24.7 to +60.4 ps of the mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third build (capped route)
+     - Fourth build
+   * - Router markers after iterations 0 / 1 / 2
+     - 59,353 / 16,822 / 15,300
+     - 36,650 / 6,331 / 5,002
+   * - Router markers at the end
+     - 16,822 (capped)
+     - 0 (iteration 8)
+   * - Setup at SS after global route
+     - -36.6 ps, TNS -0.85 ns
+     - -51.3 ps, TNS -2.50 ns
+   * - Setup at SS on the extracted route
+     - -79.0 ps (sign-off), TNS -8.78 ns
+     - -51.1 ps (flow), TNS -2.94 ns
