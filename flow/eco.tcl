@@ -14,6 +14,14 @@ puts $clocks_before
 # are the extracted ones, up to the nets that change.
 eco_snapshot
 set hold_before [llength [lsearch -all [dict keys $::eco_cells] hold*]]
+
+# slew
+# Long scan hops and a few long nets broke the Liberty slew limit on the
+# extracted route (62 pins at SS, worst 0.44 ns at a scan input), which
+# setup repair does not look at.
+repair_design -slew_margin 10 -cap_margin 10
+report_corners "after slew repair"
+
 repair_timing -setup -setup_margin 3 -skip_last_gasp -verbose
 report_corners "after setup repair"
 repair_timing -hold -hold_margin 5 -verbose
