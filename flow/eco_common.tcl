@@ -89,16 +89,35 @@ proc eco_route {name} {
   set violations 0
   if {[llength $changed_cells] || [dict size $reroute]} {
     # The router can stop on a pin without an access point (DRT-1231) on a
-    # net that the round did not touch. The round then routes every net
-    # again along the kept global routes.
-    if {[catch {detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1} message]} {
-      puts "detailed routing of the changed nets stopped: $message; routing every net again"
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
+    # net that the round did not touch. That net loses its wires too and the
+    # router runs again, up to twice; only then is every net routed
+    # again along the kept global routes, which takes about two hours here.
+    set attempts 0
+    while {[catch {tee -variable route_output {detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1}} message]} {
+      incr attempts
+      set pin_name ""
+      regexp {Pin (\S+) does not have access point} $route_output -> pin_name
+      set iterm NULL
+      foreach candidate [list $pin_name [string map {\\ {}} $pin_name]] {
+        if {$iterm eq "NULL" && $candidate ne ""} {
+          set iterm [$block findITerm $candidate]
         }
       }
-      detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+      if {$attempts > 2 || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "detailed routing of the changed nets stopped: $message; routing every net again"
+        foreach net [$block getNets] {
+          if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+        break
+      }
+      set stuck_net [$iterm getNet]
+      puts "detailed routing of the changed nets stopped at $pin_name; [$stuck_net getName] is routed again as well"
+      if {[$stuck_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$stuck_net getWire]
+      }
     }
     set markers [open $reports/${name}_drc.rpt]
     while {[gets $markers line] >= 0} {
