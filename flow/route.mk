@@ -46,7 +46,7 @@ $(BUILD)/5_2_detail_route.spef: $(BUILD)/stamps/extract_route
 	$(call STAGE,extract)
 
 $(BUILD)/stamps/eco_clock: $(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_detail_route.spef FORCE
-	$(call stamp,$^ flow/eco_clock.tcl flow/eco_ports.tcl flow/eco_common.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),)
+	$(call stamp,$(filter-out FORCE,$^) flow/eco_clock.tcl flow/eco_ports.tcl flow/eco_common.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),)
 
 $(BUILD)/5_3_eco_clock.odb: $(BUILD)/stamps/eco_clock
 	$(call STAGE,eco_clock)
@@ -59,7 +59,7 @@ $(BUILD)/5_3_eco_clock.spef: $(BUILD)/stamps/extract_eco_clock
 	$(call STAGE,extract)
 
 $(BUILD)/stamps/eco: $(BUILD)/5_3_eco_clock.odb $(BUILD)/5_3_eco_clock.spef FORCE
-	$(call stamp,$^ flow/eco.tcl flow/eco_common.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),)
+	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl flow/eco_common.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),)
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/stamps/eco
 	$(call STAGE,eco)
