@@ -235,3 +235,55 @@ route (``flow/extract.tcl``):
    * - Setup at SS on the extracted route
      - -79.0 ps (sign-off), TNS -8.78 ns
      - -51.1 ps (flow), TNS -2.94 ns
+
+Sign-off run on the clean route
+-------------------------------
+
+The fourth build's routed database went straight to the final stage
+(``make final ROUTED_REPAIR=0``, flow of commit 01cb8c2) in a second work
+tree with a copy of the build, while the repair rounds ran on the first.
+``signoff run signoff/fpa.toml -j 6`` on that final database:
+
+.. code-block:: text
+
+   PASS  size, design, placement, coverage, bench, crossings, grid, power,
+         parasitics, corners, macros, ir, gatesim, exceptions, constrained, sdc
+   FAIL  structure, equiv, lvs, routing, rtl   (only their stale pending rows)
+   OPEN  electrical   11 of 13 items passed    slew/func/SS: 62 pins over; worst fabric_link.fill_data[77]$_DFF_P_/SI 0.4365 ns (at most 0.32)
+   OPEN  slack        33 of 36 items passed    setup/func/SS: -0.051058 ns, 290 of 28905 endpoints miss, by 3.178 ns in all
+                                               hold/func/FF: -0.007788 ns, 2 of 28904 endpoints miss
+   OPEN  clocks       5 of 10 items passed     port_skew/func/SS/core_clk: 0.060445 ns (at most 0.04545), 23 of 3024 port registers over
+                                               slew/func/TT: 213.97 ps (at most 60), intake.head_fields_q[70]$_DFF_P_/CLK; 256 of 13774 pins over
+   OPEN  drc          3 of 4 items passed      rule/M6.W.2: 29 of 'Max. vertical width of M6 : 640nm' at (96.72, 162.13) ...
+                                               the deck ran on 83 of the die's 414 windows
+
+The work tree has no copy of the locked limits beside it, so lock read N/A
+there; the main tree's copy is unchanged. The run had not reported goals,
+mutants, faults and record when this record was written.
+
+With a clean route the scan-out name fix of bab52fa takes effect: structure,
+equiv and rtl pass, and so do routing and LVS. Four checks stay open.
+
+* drc: the M6 markers stand 2.16 um apart along y = 162.13 um, the pitch of
+  the macro grid's M5 straps over the north banks. That grid joins M5 to its
+  1.6 um M8 straps with whole via stacks, so each M6 pad is as tall as the
+  M8 strap, beyond the 640 nm limit. The connection needs a row limit
+  (``add_pdn_connect -max_rows``), which changes the grid and takes a rebuild
+  from the power grid on.
+* clocks: 256 clock pins exceed the 60 ps slew limit at TT, up to 214 ps,
+  all on the intake's head and slot registers and a few port registers near
+  the quad port. They sit on the leaves below the intake clock gates, which
+  the tree does not buffer. The port skew misses (worst +60.4 ps at SS) are
+  the ones that the port-register round is for.
+* slack: setup -51.1 ps and hold -7.8 ps at FF, both as extracted after
+  routing; the setup and hold round is for these.
+* electrical: the worst slews are long scan hops, which the setup round does
+  not look at; the round now runs slew repair first (commit 4406919).
+
+The first repair round on the clean route kept four port-register fixes
+(132 beyond 30 ps, worst 60.4 ps, to none at 29.4 ps, estimated), but its
+router stopped ten minutes in on a pin without an access point on an
+untouched flop (``[ERROR DRT-1231] Pin index_tags.entry\[53\].tag_entry.tag\[18\]$_DFF_P_/SE
+does not have access point``) and fell back to routing every net again, a
+two-hour run that was stopped. The round now routes only the stuck pin's net
+again, twice at most, before that fallback (commit 659b83b).

@@ -10,22 +10,22 @@ macros, and misses and write-backs leave on a credit-based 256-bit fabric
 link. The block is Verilog RTL taken to layout in ASAP7 with
 OpenROAD-flow-scripts synthesis and the project's own Tcl stages.
 
-**The design is not signed off.** The frozen RTL (commit 4070049) has been
-built from scratch through global routing with no overflow, closed hold and
-setup at -36.6 ps (TNS -0.85 ns) at the slow corner, and through detailed
-routing, fill and GDS with the router capped at two iterations: detailed
-routing does not converge (59,353, 16,822 and 15,300 router markers after
-iterations 0, 1 and 2; run record "Detailed routing of the frozen RTL"). A
-fifth of the markers come from the clock trunks' non-default rule, the rest
-from M2 and M3 in the logic band. The first whole sign-off run was started
-on that capped route at commit 85406d4; signoff/pending gives the state of
-each check.
+**The design is not signed off.** The frozen RTL (commit 4070049) now
+routes clean: the fourth build (flow of commit 01cb8c2, run record "Detailed
+routing with the trunk spacing rule and higher layer adjustments") ended
+detailed routing with no router violation after nine iterations, and a
+whole sign-off run on its final database, without the repair rounds, passes
+every check but four: drc (one rule at the macro grid), slack (setup -51.1
+ps at SS, hold -7.8 ps at FF), clocks (port skew and clock-pin slew at the
+intake) and electrical (slew at 62 pins). signoff/pending gives each with
+its cause.
 
-![Routed layout, capped route](runs/route/final.png)
+![Routed layout](runs/route/final.png)
 
-Final database of the capped route of the frozen RTL, commit 85406d4 (cells
-and macros; index-map banks west, color banks east, in facing pairs around
-their pin channels). The placed layout is runs/place/place.png.
+Final database of the fourth build's clean route, without the repair rounds
+(flow of commit 01cb8c2; cells, macros and signal wires, M6 and M7 on top;
+index-map banks west, color banks east, in facing pairs around their pin
+channels). The placed layout is runs/place/place.png.
 
 ![Placed layout](runs/place/place.png)
 
@@ -42,11 +42,11 @@ frozen RTL (commit 4070049, flow and constraints of that commit).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 0.909 ns, slack >= 0 | placed (ideal clocks): WNS +0.1 ps, TNS 0; after the tree and repair: -63.6 ps, -16.7 ns; after global route: -141.4 ps, -90.8 ns | frozen build, 4070049 |
-| Same, sign-off timing with extracted parasitics | slack >= 0 | capped route: setup -79.0 ps at SS, TNS -8.78 ns, 634 of 28,905 endpoints; hold met at every corner in both modes | whole sign-off run, capped route, 85406d4 |
+| Same, sign-off timing with extracted parasitics | slack >= 0 | clean route of the fourth build, without the repair rounds: setup -51.1 ps at SS, 290 of 28,905 endpoints, TNS -3.18 ns; hold -7.8 ps at FF at 2 endpoints, met elsewhere (capped route of the third build: setup -79.0 ps) | whole sign-off run, fourth build, flow of 01cb8c2 |
 | Same, with the flow of fa2f5c3 | slack >= 0 | after the tree and repair: -18.6 ps, -0.17 ns; after global route: -36.6 ps, -0.85 ns | second build of 4070049 |
 | Hold at SS and FF | slack >= 0 | after global route: +25.4 ps at SS, +8.5 ps at FF | frozen build, 4070049 |
 | Port registers about the mean clock arrival | within 30 ps | after global route: -33 to +120 ps at SS (second and third builds: -35.4 to +70.7 ps at SS, -22.5 to +78.0 ps at FF; 142 and 173 registers beyond 30 ps) | frozen build; `make clocks` on the third build, 96f4214 |
-| Same, after the port-register round | within 30 ps | not yet run on a routed database; on the tree database (placement parasitics): 52 beyond 30 ps (worst 48.3 ps) before, none (worst 29.7 ps) after | trial of flow/eco_ports.tcl, 6e9f1dd |
+| Same, after the port-register round | within 30 ps | on the clean route of the fourth build, estimated for the changed nets: 132 beyond 30 ps (worst 60.4 ps) before, none (worst 29.4 ps) after four fixes; its routing step had not completed at this commit. Sign-off on the route without the round: 23 / 30 / 45 port registers beyond 45.5 ps at SS / TT / FF, worst +60.4 ps | `make eco`, fourth build, 659b83b; whole sign-off run, 01cb8c2 |
 | Clock spread at SS | | 179 ps after global route (second build 161 ps) | frozen build and second build |
 | Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | bench `test=workload`, 4070049 |
 | Hit latency, acceptance to beat | <= 11 cycles | 11 | bench `test=workload`, 4070049 |
@@ -59,11 +59,11 @@ frozen RTL (commit 4070049, flow and constraints of that commit).
 | SLVT share of cells | <= 35% | 13.9% of 89,417 cells on the final database of the capped route (frozen build after global route: 11.4%) | `make cells`, capped route, 85406d4 |
 | Hold buffers | under 10% of cell area | 5.26% (9,168 buffers, 668.3 of 12,698.0 um2) on the final database of the capped route (frozen build after global route: 7.94%) | `make cells`, capped route, 85406d4 |
 | Signal layers | M1 to M7, power M8 and M9 | routing limited to M2 to M7, grid on M1, M2, M5, M8, M9 | flow settings |
-| Global route overflow | 0 | 0 (usage 34.7%) | frozen build, 4070049 |
+| Global route overflow | 0 | 0 (usage 39.6% with M2 0.55, M3 0.45, M4 0.30 and M5 to M7 0.15 held back) | fourth build, 01cb8c2 |
 | Antenna violations after global route | 0 | 0; the kit has no antenna rules, so the check has nothing to judge | frozen build, 4070049 |
-| Detailed routing | no violation | does not converge: 59,353 / 16,822 / 15,300 router markers after iterations 0 / 1 / 2; the capped route keeps 16,822 (3,211 Rect Only on the clock trunks' NDR, about 12,000 on M2 and M3) | third build, 96f4214, and capped route, 85406d4 |
-| GDS | streamed | 6_final.gds of the capped route (fill, DEF, netlist written) | capped route, 85406d4 |
-| Whole sign-off run | SIGNOFF PASS | started on the capped route at 85406d4; by this commit it had passed lock, size, design, bench and coverage, and found gatesim (the bench on the final netlist), placement, grid, macros, antenna, crossings, parasitics, corners, power and ir (VDD 1.45%, VSS 1.28%) clean (their pending rows removed); it fails setup at SS by 79.0 ps (634 endpoints, TNS -8.78 ns; hold met everywhere), slew at 62 pins, LVS on 490 shorts from the router, and structure and equiv on the scan_out[0] name collision (fixed in scan stitching for the next build); the rest had not reported | `signoff run signoff/fpa.toml`, capped route |
+| Detailed routing | no violation | none: 36,650 / 6,331 / 5,002 / 226 / 16 router markers after iterations 0 to 4, 0 after iteration 8 (7,730 s at 14 threads); the third build did not converge (59,353 / 16,822 / 15,300, stopped in iteration 3) | fourth build, 01cb8c2 |
+| GDS | streamed | 6_final.gds of the clean route without the repair rounds (fill, DEF, netlist written) | fourth build, 01cb8c2, `make final ROUTED_REPAIR=0` |
+| Whole sign-off run | SIGNOFF PASS | not passed. On the clean route of the fourth build without the repair rounds: size, design, placement, coverage, bench, crossings, grid, power, parasitics, corners, macros, ir, gatesim, exceptions, constrained and sdc pass, and structure, equiv, lvs, routing and rtl pass their items; open are drc (M6.W.2 at 29 places in 83 of 414 windows, at the macro grid's via stacks), slack, clocks (port skew, and clock-pin slew up to 214 ps at TT against 60 ps at 256 intake registers) and electrical (slew at 62 pins). Goals, mutants, faults and record had not reported at this commit | `signoff run signoff/fpa.toml -j 6`, fourth build, flow of 01cb8c2 |
 | Static IR drop | 3% per rail | VDD 1.45%, VSS 1.28% at the workload's power, fed from the supply pins on M9 (ir check passes) | whole sign-off run, capped route, 85406d4 |
 | Scan | 16 chains, shift simulation | 16 chains of 861 or 860, ordered by clock net; shift simulation of the final netlist passes (13,774 flops, 4,096 bits checked); the cut-chain fault was last run on an earlier stitched database | `make scan-sim-final`, capped route, 85406d4 |
 
@@ -83,37 +83,42 @@ Closed:
   219.888 x 168.750 um in a die of 222.048 x 170.910 um (37,950.2 um2). Later
   RTL changes need a reason recorded in runs/.
 - Constraints for both modes, and the flow from synthesis to GDS with its own
-  checks; on the frozen RTL it has run from a clean build directory to GDS,
-  with detailed routing capped (commit 85406d4).
+  checks; on the frozen RTL it has run from a clean build directory to GDS
+  (third build), and from scan stitching to a clean route and GDS (fourth
+  build, flow of 01cb8c2).
+- Detailed routing: no router violation on the fourth build, after the
+  trunks' rule became double spacing at default width and global routing
+  held back more of M2 and M3 (run record "Detailed routing with the trunk
+  spacing rule and higher layer adjustments"). Routing and LVS pass in the
+  sign-off run, and so do structure, equiv and rtl now that the scan-out
+  name fix takes effect.
 - Placed timing at SS with scan, clock gates, 5% OCV and 30 ps uncertainty:
   WNS +0.1 ps, TNS 0 on the frozen RTL (run record "Placement timing").
 
 Open, with the reasons in signoff/pending:
-- Setup timing after the tree. The allocator loop starts at the index-map
-  banks, and in the frozen build their clock pins arrived up to 125 ps after
-  the mean (run records "Clock tree" and "Routing of the frozen RTL"). Commit
-  fa2f5c3 clocks the banks a level higher in the tree, keeps one pass of the
-  port-register step and repairs setup again at global route; a second build
-  of the frozen RTL reached -36.6 ps after global route with it, and the
-  third build repeated it exactly. The rest is for the setup and hold round
-  on the routed database (flow/eco.tcl), which waits for a clean route.
-- Port registers within 30 ps of the mean: the tree puts some 70 ps late
-  after global route. The own clock check (`make clocks`) fails on every
-  database so far. The port-register round on the routed database
-  (flow/eco_ports.tcl) brought them within 30 ps on the tree database in a
-  trial, but has not run on a routed database.
-- Detailed routing does not converge (run record "Detailed routing of the
-  frozen RTL"). The 3,211 Rect Only markers all lie on the clock trunks'
-  double-width rule, and about 12,000 markers lie on M2 and M3 in the logic
-  band. The next build changes the trunk rule and judges higher M2 and M3
-  global-route adjustments and placement padding at global routing.
-- The whole sign-off run (`make signoff`): run on the capped route of commit
-  85406d4; each check that it fails stands in signoff/pending with its
-  figure. The repair rounds on the routed database (`make eco-clock`,
-  `make eco`) have not run on a routed database.
+- Setup and hold on the routed database: -51.1 ps at SS (290 endpoints) and
+  -7.8 ps at FF (2 endpoints) in the sign-off run on the clean route without
+  the repair rounds. The setup and hold round (flow/eco.tcl, now with slew
+  repair first) has not completed on a routed database.
+- Port registers and clock-pin slew. Sign-off finds 23 to 45 port registers
+  beyond 5% of the period from the mean, and 256 clock pins over the 60 ps
+  slew limit at TT, up to 214 ps, all on the intake registers below the
+  intake clock gates, which the tree does not buffer. The own check holds
+  port registers to 30 ps. The port-register round kept four fixes on the
+  clean route (132 beyond 30 ps to none, estimated), but its routing step
+  stopped on a pin without an access point and fell back to a full route;
+  it now reroutes only that pin's net first (commit 659b83b). The clock-pin
+  slew needs the gated leaves buffered at the tree stage.
+- DRC: M6.W.2 at the macro grid's M5 to M8 via stacks, whose M6 pads are
+  as tall as the 1.6 um M8 straps; the connection needs a row limit, and
+  the grid change a rebuild.
+- Slew at 62 pins at SS, most on long scan hops.
+- The whole sign-off run (`make signoff`) has not passed; the run on the
+  clean route is recorded in "Sign-off run on the clean route".
 - The reset synchronizer's length bound failed by 0.6 ps after global route
   in the frozen build, because the input delay was taken at the mean clock
-  arrival; fa2f5c3 takes it at the clock source.
+  arrival; fa2f5c3 takes it at the clock source. In the sign-off run on the
+  clean route the path from rst_n to the first stage has +422 ps at SS.
 - The functional ECO's physical script. Its RTL patch, design description and
   sign-off configuration exist, and the testbench passes on the patched RTL,
   the second review's cases included.
