@@ -271,10 +271,13 @@ equiv and rtl pass, and so do routing and LVS. Four checks stay open.
   (``add_pdn_connect -max_rows``), which changes the grid and takes a rebuild
   from the power grid on.
 * clocks: 256 clock pins exceed the 60 ps slew limit at TT, up to 214 ps,
-  all on the intake's head and slot registers and a few port registers near
-  the quad port. They sit on the leaves below the intake clock gates, which
-  the tree does not buffer. The port skew misses (worst +60.4 ps at SS) are
-  the ones that the port-register round is for.
+  most on the intake's head and slot registers near the quad port. Every
+  one sits on a trunk net that the tree stage's port-register step loaded
+  with registers: 64 on ``clknet_4_2_0_clk_regs``, 56 on a level-2 net of
+  intake slot 1's gated tree, 48 on ``clknet_4_0_0_clk_regs`` and 46 on
+  ``clknet_4_1_0_clk_regs`` (read from the routed database). Those are the
+  nets that the port-register round splits. The port skew misses (worst
+  +60.4 ps at SS) are the ones that round is for.
 * slack: setup -51.1 ps and hold -7.8 ps at FF, both as extracted after
   routing; the setup and hold round is for these.
 * electrical: the worst slews are long scan hops, which the setup round does
