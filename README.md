@@ -45,7 +45,7 @@ frozen RTL (commit 4070049, flow and constraints of that commit).
 | Same, sign-off timing with extracted parasitics | slack >= 0 | clean route of the fourth build, without the repair rounds: setup -51.1 ps at SS, 290 of 28,905 endpoints, TNS -3.18 ns; hold -7.8 ps at FF at 2 endpoints, met elsewhere (capped route of the third build: setup -79.0 ps) | whole sign-off run, fourth build, flow of 01cb8c2 |
 | Same, with the flow of fa2f5c3 | slack >= 0 | after the tree and repair: -18.6 ps, -0.17 ns; after global route: -36.6 ps, -0.85 ns | second build of 4070049 |
 | Hold at SS and FF | slack >= 0 | after global route: +25.4 ps at SS, +8.5 ps at FF | frozen build, 4070049 |
-| Port registers about the mean clock arrival | within 30 ps | after global route: -33 to +120 ps at SS (second and third builds: -35.4 to +70.7 ps at SS, -22.5 to +78.0 ps at FF; 142 and 173 registers beyond 30 ps) | frozen build; `make clocks` on the third build, 96f4214 |
+| Port registers about the mean clock arrival | within 30 ps | own check: 151 beyond 30 ps at FF after global route (worst +65.9 ps), 132 on the clean route with its own extracted parasitics (worst +54.4 ps, intake head registers); third build after global route: 142 at SS and 173 at FF | `make clocks`, `make clocks-final`, fourth build, 01cb8c2 |
 | Same, after the port-register round | within 30 ps | on the clean route of the fourth build, estimated for the changed nets: 132 beyond 30 ps (worst 60.4 ps) before, none (worst 29.4 ps) after four fixes; its routing step had not completed at this commit. Sign-off on the route without the round: 23 / 30 / 45 port registers beyond 45.5 ps at SS / TT / FF, worst +60.4 ps | `make eco`, fourth build, 659b83b; whole sign-off run, 01cb8c2 |
 | Clock spread at SS | | 179 ps after global route (second build 161 ps) | frozen build and second build |
 | Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | bench `test=workload`, 4070049 |
@@ -55,9 +55,9 @@ frozen RTL (commit 4070049, flow and constraints of that commit).
 | Cells | planned 50,000, bar 100,000 | 75,924 synthesized and 16 macros, 77,328 placed, 94,194 after global route | frozen build, 4070049 |
 | Starting utilization and aspect | 56%, 1.3:1 | 56.0%, core 219.888 x 168.750 um, die 37,950.2 um2 | floorplan, 4070049 |
 | Utilization after placement | | 61.0% | placement check, 4070049 |
-| Utilization of the final database | | 64.5% (cells 12,698.0 um2 beside 11,235.8 um2 of macros in a core of 37,106.1 um2); the ECO room at the index-map interface 36.5 to 44.1% taken | `make utilization-final`, capped route, 85406d4 |
-| SLVT share of cells | <= 35% | 13.9% of 89,417 cells on the final database of the capped route (frozen build after global route: 11.4%) | `make cells`, capped route, 85406d4 |
-| Hold buffers | under 10% of cell area | 5.26% (9,168 buffers, 668.3 of 12,698.0 um2) on the final database of the capped route (frozen build after global route: 7.94%) | `make cells`, capped route, 85406d4 |
+| Utilization of the final database | | 64.5% (cells 12,713.4 um2 beside 11,235.8 um2 of macros in a core of 37,106.1 um2); the ECO room at the index-map interface 30.3 to 43.7% taken | `make utilization-final`, clean route of the fourth build, 01cb8c2 |
+| SLVT share of cells | <= 35% | 13.8% of 89,643 cells on the final database of the clean route (capped route of the third build: 13.9%) | `make cells`, fourth build, 01cb8c2 |
+| Hold buffers | under 10% of cell area | 5.39% (9,405 buffers, 685.6 of 12,713.4 um2) on the final database of the clean route | `make cells`, fourth build, 01cb8c2 |
 | Signal layers | M1 to M7, power M8 and M9 | routing limited to M2 to M7, grid on M1, M2, M5, M8, M9 | flow settings |
 | Global route overflow | 0 | 0 (usage 39.6% with M2 0.55, M3 0.45, M4 0.30 and M5 to M7 0.15 held back) | fourth build, 01cb8c2 |
 | Antenna violations after global route | 0 | 0; the kit has no antenna rules, so the check has nothing to judge | frozen build, 4070049 |
@@ -65,7 +65,7 @@ frozen RTL (commit 4070049, flow and constraints of that commit).
 | GDS | streamed | 6_final.gds of the clean route without the repair rounds (fill, DEF, netlist written) | fourth build, 01cb8c2, `make final ROUTED_REPAIR=0` |
 | Whole sign-off run | SIGNOFF PASS | not passed. On the clean route of the fourth build without the repair rounds: size, design, placement, coverage, bench, crossings, grid, power, parasitics, corners, macros, ir, gatesim, exceptions, constrained and sdc pass, and structure, equiv, lvs, routing and rtl pass their items; open are drc (M6.W.2 at 29 places in 83 of 414 windows, at the macro grid's via stacks), slack, clocks (port skew, and clock-pin slew up to 214 ps at TT against 60 ps at 256 registers that the tree stage moved onto trunks) and electrical (slew at 62 pins). Goals, mutants, faults and record had not reported at this commit | `signoff run signoff/fpa.toml -j 6`, fourth build, flow of 01cb8c2 |
 | Static IR drop | 3% per rail | VDD 1.45%, VSS 1.28% at the workload's power, fed from the supply pins on M9 (ir check passes) | whole sign-off run, capped route, 85406d4 |
-| Scan | 16 chains, shift simulation | 16 chains of 861 or 860, ordered by clock net; shift simulation of the final netlist passes (13,774 flops, 4,096 bits checked); the cut-chain fault was last run on an earlier stitched database | `make scan-sim-final`, capped route, 85406d4 |
+| Scan | 16 chains, shift simulation | 16 chains of 861 or 860, ordered by clock net; shift simulation of the final netlist of the clean route passes (13,774 flops, 4,096 bits checked); the cut-chain fault was last run on an earlier stitched database | `make scan-sim-final`, fourth build, 01cb8c2 |
 
 ## Closed and open
 
