@@ -257,9 +257,20 @@ tree with a copy of the build, while the repair rounds ran on the first.
    OPEN  drc          3 of 4 items passed      rule/M6.W.2: 29 of 'Max. vertical width of M6 : 640nm' at (96.72, 162.13) ...
                                                the deck ran on 83 of the die's 414 windows
 
-The work tree has no copy of the locked limits beside it, so lock read N/A
-there; the main tree's copy is unchanged. The run had not reported goals,
-mutants, faults and record when this record was written.
+The run ended after 48 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2849 s   (survivors 13, 99 and 107, as listed in the README)
+   PASS  goals        1 of 1 items passed           (bench_hit_pixels_per_clock = 4)
+   OPEN  record       0 of 1 items passed           (runs/signoff.csv has no row for fpa)
+   SIGNOFF FAIL fpa (not signed off): 18 passed; failed: equiv, rtl, structure, routing, lvs; open: drc, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   cell_area_um2=12713 power_mw=117.92 setup_slack_ns=-0.051058 hold_slack_ns=-0.007788
+
+The five failures are the pending rows of checks that now pass, removed in
+this commit. The work tree has no copy of the locked limits beside it, so
+lock read N/A there; the main tree's copy is unchanged.
 
 With a clean route the scan-out name fix of bab52fa takes effect: structure,
 equiv and rtl pass, and so do routing and LVS. Four checks stay open.
