@@ -26,7 +26,9 @@ define_pdn_grid -name banks -macro -cells fakeram_256x64 -voltage_domains CORE -
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.6
 add_pdn_stripe -grid banks -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid banks -layers {M4 M5}
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.114
+# The via stacks from M5 to the 1.6 um M8 straps would make M6 pads as tall
+# as the strap, beyond the 640 nm that M6 allows across its direction.
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
 add_pdn_connect -grid banks -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
