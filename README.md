@@ -111,8 +111,10 @@ Open, with the reasons in signoff/pending:
   stopped on a pin without an access point and fell back to a full route;
   it now reroutes only that pin's net first (commit 659b83b).
 - DRC: M6.W.2 at the macro grid's M5 to M8 via stacks, whose M6 pads are
-  as tall as the 1.6 um M8 straps; the connection needs a row limit, and
-  the grid change a rebuild.
+  as tall as the 1.6 um M8 straps. Commit 2f8f09b limits those stacks to two
+  rows; on a power-grid database built with it no M6 pad is taller than
+  640 nm (880 before), but no build has run with it yet, so every layout
+  figure here still comes from the flow of 01cb8c2.
 - Slew at 62 pins at SS, most on long scan hops.
 - The whole sign-off run (`make signoff`) has not passed; the run on the
   clean route is recorded in "Sign-off run on the clean route".
