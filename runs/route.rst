@@ -300,4 +300,15 @@ router stopped ten minutes in on a pin without an access point on an
 untouched flop (``[ERROR DRT-1231] Pin index_tags.entry\[53\].tag_entry.tag\[18\]$_DFF_P_/SE
 does not have access point``) and fell back to routing every net again, a
 two-hour run that was stopped. The round now routes only the stuck pin's net
-again, twice at most, before that fallback (commit 659b83b).
+again, twice at most, before that fallback (commit 659b83b). Run again
+(``make eco THREADS=14`` at commit 659b83b), the round repeated its four
+fixes exactly, stopped at the same pin, and the retry went on:
+
+.. code-block:: text
+
+   detailed routing of the changed nets stopped at index_tags.entry\[53\].tag_entry.tag\[18\]$_DFF_P_/SE; scan_enable_0_78 is routed again as well
+   [INFO DRT-0199]   Number of violations = 512.     (iteration 0 of the retry, 21 min)
+
+The router was in its next iteration when this record was written, so the
+round's routed and extracted figures, and the setup and hold round after
+it, are still to come.

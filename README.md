@@ -109,7 +109,11 @@ Open, with the reasons in signoff/pending:
   port registers to 30 ps. The port-register round kept four fixes on the
   clean route (132 beyond 30 ps to none, estimated), but its routing step
   stopped on a pin without an access point and fell back to a full route;
-  it now reroutes only that pin's net first (commit 659b83b).
+  it now reroutes only that pin's net first (commit 659b83b). Run again
+  with that change, the round kept the same four fixes, stopped at the same
+  pin, routed its net (scan_enable_0_78) again and went past it: 512 router
+  markers after the first iteration of the retry, still routing at this
+  commit, so the round has no extracted figures yet.
 - DRC: M6.W.2 at the macro grid's M5 to M8 via stacks, whose M6 pads are
   as tall as the 1.6 um M8 straps. Commit 2f8f09b limits those stacks to two
   rows; on a power-grid database built with it no M6 pad is taller than
