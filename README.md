@@ -64,7 +64,7 @@ frozen RTL (commit 4070049); the last column names the flow's commit.
 | Detailed routing | no violation | none: 36,650 / 6,331 / 5,002 / 226 / 16 router markers after iterations 0 to 4, 0 after iteration 8 (7,730 s at 14 threads); the third build did not converge (59,353 / 16,822 / 15,300, stopped in iteration 3) | fourth build, 01cb8c2 |
 | GDS | streamed | 6_final.gds of the clean route without the repair rounds (fill, DEF, netlist written) | fourth build, 01cb8c2, `make final ROUTED_REPAIR=0` |
 | Whole sign-off run | SIGNOFF PASS | not passed. On the clean route of the fourth build without the repair rounds: size, design, placement, coverage, bench, crossings, grid, power, parasitics, corners, macros, ir, gatesim, exceptions, constrained and sdc pass, and structure, equiv, lvs, routing and rtl pass their items; open are drc (M6.W.2 at 29 places in 83 of 414 windows, at the macro grid's via stacks), slack, clocks (port skew, and clock-pin slew up to 214 ps at TT against 60 ps at 256 registers that the tree stage moved onto trunks) and electrical (slew at 62 pins). mutants and goals pass; the verdict is SIGNOFF FAIL, the failures being the pending rows of checks that now pass (removed) | `signoff run signoff/fpa.toml -j 6`, fourth build, flow of 01cb8c2 |
-| Static IR drop | 3% per rail | VDD 1.79% (12.5 mV), VSS 1.33% at the workload's power (117.9 mW, 98.2 mW of it the macros' stated 3 mW each and their Liberty), fed from the supply pins on M9 (ir check passes); capped route of the third build: 1.45% and 1.28% | whole sign-off run, clean route of the fourth build, 01cb8c2 |
+| Static IR drop | 3% per rail | VDD 1.79% (12.5 mV), VSS 1.33% at the workload's power (117.9 mW, 98.2 mW of it in the macros), fed from the supply pins on M9 (ir check passes); capped route of the third build: 1.45% and 1.28% | whole sign-off run, clean route of the fourth build, 01cb8c2 |
 | Scan | 16 chains, shift simulation | 16 chains of 861 or 860, ordered by clock net; shift simulation of the final netlist of the clean route passes (13,774 flops, 4,096 bits checked); the cut-chain fault was last run on an earlier stitched database | `make scan-sim-final`, fourth build, 01cb8c2 |
 
 ## Closed and open
