@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 cells placed; the bar is twice that estimate
+# placed cells; the bar is twice the planned 50,000
 cells = 100000
 
 [limits]
@@ -60,3 +60,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_hit_pixels_per_clock"
 min = 3.96
+
+# outline set at RTL freeze: 56% starting utilization, 1.3:1, die 222.048 x 170.910 um
+[[goal]]
+figure = "die_area_um2"
+max = 37951
