@@ -10,7 +10,9 @@ proc read_corner_stage {odb {sdc constraints/flow.sdc}} {
     }
   }
   read_db $::env(BUILD)/$odb
-  read_sdc $sdc
+  if {$sdc ne ""} {
+    read_sdc $sdc
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M7 -clock M4-M7

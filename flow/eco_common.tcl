@@ -5,13 +5,32 @@ source flow/corners.tcl
 # estimate from placement: a net that a round changes loses its extracted
 # values and is estimated from placement again.
 proc read_routed {odb spef} {
-  set ::clock_tree_built 1
-  read_corner_stage $odb
+  read_corner_stage $odb ""
   set_thread_count $::env(THREADS)
-  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   foreach corner {WC BC} {
     read_spef -corner $corner $::env(BUILD)/$spef
+  }
+
+  # The parasitics come before the constraints, as in sign-off, because the
+  # port delays count from the register that is nearest the mean clock
+  # arrival when the constraints are read.
+  set ::clock_tree_built 1
+  read_sdc constraints/flow.sdc
+  set_propagated_clock [all_clocks]
+  reference_offsets
+}
+
+# the port delays' reference register, against the mean at each corner
+proc reference_offsets {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    set offsets {}
+    foreach corner {WC BC} {
+      lappend offsets [format "%s %+.1f ps" $corner \
+        [expr {[sta::time_sta_ui [dict get $pins $pin $corner]] - [sta::time_sta_ui [dict get $means $corner]]}]]
+    }
+    puts "port delays count from [sta::get_full_name $pin]: [join $offsets {, }] from the mean"
   }
 }
 

@@ -1,7 +1,5 @@
 source flow/corners.tcl
-set ::clock_tree_built 1
-read_corner_stage 4_1_cts.odb
-set_propagated_clock [all_clocks]
+read_corner_stage 4_1_cts.odb ""
 
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
@@ -75,6 +73,16 @@ if {$antenna_violations} {
 # round after the tree left, now with the routed wire lengths. The changed
 # nets are routed again around the legalised cells.
 estimate_parasitics -global_routing
+
+# constraints on the routed parasitics
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints choose as they are read. Read before any
+# parasitics, they chose one 23 ps from the mean at SS on the fifth build,
+# so the repairs saw every input 23 ps early at SS and 17 ps early at FF,
+# and buffered the fabric inputs for hold that sign-off did not need.
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
 report_corners "after global route"
 
 # slew and load with routed parasitics
