@@ -132,3 +132,6 @@ ci:
 
 # scan stitching, clock tree and routing
 include flow/route.mk
+
+# hand-off views
+include flow/views.mk

@@ -1,0 +1,407 @@
+Integration notes
+=================
+
+Aletheia-FPA (module ``fpa``) is a flat hardened block in ASAP7 with a die of
+222.048 x 170.910 um, placed once in each render backend of the GPU. It has
+one clock port, one asynchronous reset, sixteen scan chains and one supply
+pair on M9, and it contains sixteen ``fakeram_256x64`` macros. What the ports
+carry is given in the interface specification. Figures in this chapter come
+from the fifth build of the frozen RTL (commit 4070049), routed with the flow
+of commit 8562780 and finished with the threshold-voltage stage of commit
+7a19d7f, unless another run is named.
+
+This revision is not signed off. The whole sign-off run on its final database
+misses setup at SS by 11.9 ps at 8 of 28,905 endpoints (TNS -32 ps) and
+passes every other check. The worst path runs from ``fab_in_valid`` into the
+fabric link's fill clock gate.
+
+Ports
+-----
+
+Budgets are the external delays of the functional mode in ps, maximum and
+minimum. They count from the core clock edge as it reaches the block's
+registers on average, not from the edge at ``clk``. Each mode's SDC in the
+views names the register that stands for that mean arrival. Every input is
+driven by a ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF. In scan shift
+every port except ``clk`` and ``rst_n`` has a maximum external delay of
+5,000 ps, half the shift period, and a minimum of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 7 8 10 17
+
+   * - Ports
+     - Dir
+     - Bits
+     - Edge
+     - Layers
+     - Budget (max / min)
+   * - ``quad_valid``, ``quad_config``, ``quad_x[12:0]``, ``quad_y[12:0]``,
+       ``quad_coverage[31:0]``, ``quad_color[127:0]``
+     - in
+     - 188
+     - west
+     - M4, M6
+     - 410 / 0
+   * - ``quad_ready``
+     - out
+     - 1
+     - west
+     - M4
+     - 410 / 0
+   * - ``blend_valid[7:0]``, ``blend_data[511:0]``, ``blend_tag[239:0]``
+     - out
+     - 760
+     - east
+     - M4, M6
+     - 365 / 0
+   * - ``fab_out_credit``, ``fab_in_valid``, ``fab_in_data[255:0]``
+     - in
+     - 258
+     - north
+     - M5, M7
+     - 500 / 0
+   * - ``fab_out_valid``, ``fab_out_data[255:0]``, ``fab_in_credit``
+     - out
+     - 258
+     - north
+     - M5, M7
+     - 500 / 0
+   * - ``scan_en``, ``scan_in[15:0]``
+     - in
+     - 17
+     - south
+     - M5, M7
+     - 410 / 0
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - south
+     - M7
+     - 410 / 0
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - M5
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - M5
+     - 500 to the first synchronizer stage, no hold
+
+Pin positions are in the abstract. The span of each edge's pins is listed
+in the floorplan record, section "Pins by edge". ``clk`` sits 2.0 um from
+the south-west corner. Every input is registered in the cycle in which it
+arrives and every output comes from a flip-flop, so no path runs from an
+input to an output.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 14 48
+
+   * - Mode
+     - Clock on ``clk``
+     - Period
+     - ``scan_en``
+     - Reference register of the port budgets
+   * - ``func``
+     - ``core_clk``
+     - 909 ps
+     - 0
+     - ``lane_stage.steer_record[75]$_DFF_P_``
+   * - ``shift``
+     - ``scan_clk``
+     - 10 ns
+     - 1
+     - ``blend_ports.keep[82]$_DFFE_PP_``
+
+Both modes carry 30 ps of setup and 10 ps of hold uncertainty and 5% OCV,
+with 10% on the macros, whose view is typical only. The timing models
+give the insertion delay of the block's tree on their ``clk`` pin: 267 to
+423 ps from a rising edge at SS and 176 to 289 ps at FF. The parent must
+allow for it when it balances its own registers against the block's. The
+spread over the 13,774 registers is 131.9 ps at SS (``make clocks-final``),
+and every port register is clocked within 30 ps of the mean arrival: -26.5
+to +27.6 ps at SS and -21.0 to +28.6 ps at FF on the final database.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the pin. It feeds only the first
+stage of a two-flop synchronizer, whose output resets the control flip-flops
+synchronously. The route from the pin to that stage is bounded at 500 ps
+without clock latency, and the sign-off run gives it 419 ps of slack at SS.
+The pin has no hold requirement. While the synchronized reset is asserted,
+``quad_ready``, ``blend_valid``, ``fab_out_valid`` and ``fab_in_credit`` are
+low and fill beats are not taken. ``quad_ready`` rises within four cycles
+after ``rst_n`` rises. The fabric partner must be reset together with the
+block, because both sides start from fixed credit counts.
+
+Scan
+----
+
+The block has full scan with ``SDFHx1`` flip-flops, stitched by location
+after placement into 16 chains in the order of the clock nets. The flip-flop
+output is QN, so each chain inverts once for each flip-flop. A chain of 860
+flip-flops passes a bit through unchanged and a chain of 861 inverts it.
+
+=====================  ===============  ==================  ===============
+Chains                 Ports            Flip-flops (each)   Bit at the end
+=====================  ===============  ==================  ===============
+0 and 8                ``scan_in[i]``   860                 as shifted in
+                       to
+                       ``scan_out[i]``
+1 to 7 and 9 to 15     same             861                 inverted
+=====================  ===============  ==================  ===============
+
+The 13,774 flip-flops include both reset synchronizer stages, and no chain
+ends on the first stage. Shift runs at 10 ns with ``scan_en`` at 1, which
+opens every clock gate. ``scan_en`` changes only between shift and capture,
+and the flow gives its tree five core cycles to settle. ``make
+scan-sim-final`` shifts through every chain of the final netlist and passes
+(4,096 bits checked). ``make stitch`` writes each chain's order.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, on M9 only.
+
+==========  ==============================================================
+Pin         Shapes on M9
+==========  ==============================================================
+``VDD``     20 straps of 1.6 um over the core height (y 1.07 to 169.87 um)
+            at x = 8.48 + 10.8k um, and 8 pieces of 0.4 um over the
+            macro rows
+``VSS``     21 straps of 1.6 um over the core height at x = 3.08 + 10.8k um
+==========  ==============================================================
+
+Inside, followpin rails on M1 and M2 reach the M9 straps through via stacks,
+and the macros take power on M4 through M5 and M8 straps over them. Signals
+use M2 to M7. The abstract obstructs M9 over the whole outline apart from
+these shapes, so the parent joins the supply on them and runs no M9 strap of
+its own across the block except on the same positions.
+
+The static IR drop inside the block is 1.52% on VDD (10.6 mV) and 1.15% on
+VSS (8.0 mV) at the workload's 117.9 mW, with 3 mW in each macro, fed from
+the M9 pins (sign-off run on the final database). The 3% per rail is shared
+between the levels, so the parent's own drop to these pins must stay within
+1.48% on VDD and 1.85% on VSS.
+
+Views
+-----
+
+``make views`` writes the views of the final database into
+``build/fpa/views/``, each stage in a session of its own and each view
+checked before it is kept. ``make views-eco`` does the same for the ECO
+revision in ``build/eco/views/``. Both stages run again only when the
+content of their inputs changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 43 40
+
+   * - File
+     - Contents
+     - Check, as printed by ``make views`` on the base
+   * - ``fpa.gds``
+     - The layout streamed by the final stage, with the standard cells'
+       layouts merged in. The sixteen ``fakeram_256x64`` cells are empty,
+       because the kit gives that macro as an abstract only
+     - top cell fpa, 222.048 x 170.910 um
+   * - ``fpa.lef``
+     - Abstract with the pins of every port and every layer from M1 to M9
+       obstructed over the whole outline
+     - 1502 pins for 1502 ports, outline obstructed on 15 layers (M1 to M9
+       and the six threshold-voltage implant layers)
+   * - ``fpa.v``
+     - Netlist without taps and fill, as the flow writes it
+     -
+   * - ``fpa_physical.v``
+     - Netlist with taps, fill and supply connections, for LVS at the parent
+     -
+   * - ``fpa_ss.spef``, ``fpa_ff.spef``
+     - Parasitics of the final database. ASAP7 has one set of extraction
+       rules, so the two files are one extraction under both names
+     - 90,066 nets written of 90,068. The two left out have a driver and
+       no load (``clknet_leaf_9_clk_regs`` and one under the intake's slot
+       1 clock gate)
+   * - ``fpa_ss.lib``, ``fpa_ff.lib``
+     - Timing models, one corner to a session
+     - 1502 pins, every signal port timed against ``clk``
+   * - ``fpa_func.sdc``, ``fpa_shift.sdc``
+     - Each mode's constraints as read, standing alone
+     - the reference register of each mode named exactly one pin
+
+The models are written from constraints of their own, which differ from the
+functional mode's in three ways. ``clk`` has no driving cell, because the
+model would add that cell's delay to the clock latency of every arc.
+``scan_en`` is not held, so the scan inputs and the enable carry checks as
+well. Port delays, loads and OCV derates are set aside by the model writer,
+so the arcs carry no margin of the block's own.
+
+The mode SDCs are the committed constraints with their sourced files written
+in place. The port budgets name the reference register chosen when the mode
+was read with the extracted parasitics at both corners, and the clocks are
+propagated. ``write_sdc`` was not used, because it drops the reference pin
+and would move every budget by the clock latency, about 400 ps at SS.
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - Corner
+     - Conditions
+     - Standard cells
+     - Macros and parasitics
+   * - SS
+     - 0.63 V, 100 C
+     - ASAP7 SS Liberty (LVT, SLVT, RVT)
+     - ``fakeram_256x64`` typical view (0.7 V, 25 C) and the one extraction
+   * - FF
+     - 0.77 V, 0 C
+     - ASAP7 FF Liberty (LVT, SLVT, RVT)
+     - the same
+
+Port timing in the models, in ps, at the first load index above the 5 fF of
+the budgets (5.76 fF) for outputs. Setup and hold are against the rising
+edge at ``clk``, so they include the block's clock latency.
+
+.. list-table:: Port timing of the base (``make views``, fifth build)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Clock to out SS
+     - Clock to out FF
+   * - ``quad_*`` inputs
+     - -95 to 73
+     - 114 to 194
+     - -99 to 28
+     - 117 to 151
+     -
+     -
+   * - ``quad_ready``
+     -
+     -
+     -
+     -
+     - 518 to 527
+     - 327 to 328
+   * - ``blend_*``
+     -
+     -
+     -
+     -
+     - 444 to 599
+     - 268 to 339
+   * - ``fab_*`` inputs
+     - -167 to 6
+     - 67 to 215
+     - -137 to -30
+     - 91 to 166
+     -
+     -
+   * - ``fab_*`` outputs
+     -
+     -
+     -
+     -
+     - 434 to 585
+     - 259 to 342
+   * - ``scan_en``
+     - 202 to 229
+     - 153 to 178
+     - 121 to 138
+     - 128 to 129
+     -
+     -
+   * - ``scan_in[15:0]``
+     - -171 to -104
+     - 151 to 217
+     - -130 to -99
+     - 124 to 156
+     -
+     -
+   * - ``scan_out[15:0]``
+     -
+     -
+     -
+     -
+     - 434 to 542
+     - 264 to 330
+   * - ``rst_n``
+     - -318 to -307
+     -
+     - -225 to -221
+     -
+     -
+     -
+
+The netlist, the parasitics and the functional SDC from the views, read
+together in a plain OpenSTA session with one corner at a time, give setup at
+SS of -11.65 ps (TNS -31.0 ps) with the same five worst endpoints as the
+sign-off run (-11.9 ps, TNS -32 ps), and a worst hold of +13.7 ps at SS and
++0.33 ps at FF (sign-off: +0.3 ps at FF). The shift SDC was not read back. The GDS and the physical netlist were not checked beyond
+their top cell, since the sign-off run's DRC and LVS cover the layout that
+they come from. The abstract has not been read by a parent flow.
+
+Estimates
+---------
+
+The macros have a typical view only, so every figure that includes a macro
+delay is an estimate. Among them are the allocator loop from the index-map
+banks' read data, the bank inputs' setup and hold, and with them the block's
+setup slack at SS and hold slack at FF. The mode SDCs take the macro delays 10% either way. The
+timing models carry the typical macro view without that derate, but no port
+arc passes through a macro, since every port has a register between it and
+the banks. The 3 mW added to each macro's power in the IR analysis is the
+specification's figure, not a characterized one.
+
+Revisions
+---------
+
+Two revisions ship with the same outline, pins, macros, clock tree and power
+grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Revision
+     - Change
+     - Status
+   * - Base
+     - The frozen RTL (commit 4070049)
+     - Routed clean. DRC, LVS, hold, IR drop and the port checks pass, and
+       setup at SS misses by 11.9 ps at 8 endpoints. Views written and
+       checked
+   * - ECO
+     - The allocator drops the index-map bank write of a row whose merge
+       changed no pointer. Two flip-flops (``allocator.fl_changed[1:0]``)
+       hold, for each row, whether any pointer changed, and take the place
+       of the row's coverage OR as the write-back enqueue. The change is
+       about 120 gates beside the index-map bank interface
+     - Testbench passes on the patched RTL. The physical stage (``make
+       eco-function``) is being written. Layout, timing, sign-off and
+       views are not yet measured
+
+The ECO is applied as a script on the routed base database. It adds at most
+300 instances or moves, places them in the room kept at the index-map bank
+interface, and routes only the changed nets. Each new flip-flop takes the
+clock leaf, scan enable and chain position of a base register of the same
+row, so the chains that take them grow by one flip-flop each, which changes
+whether those chains invert. The base's pins, macros, clock tree and the grid on M8 and M9 stay as
+they are, so the ECO's abstract and physical interface should equal the
+base's, while its netlist, parasitics and timing models will differ. None of
+these has been checked yet, and ``make views-eco`` stops until the ECO's
+final database exists.
