@@ -20,6 +20,26 @@ package fpa_model_pkg;
   string shortfall = "";
   int shortfalls = 0;
 
+  // index-map bank writes as the macro inputs show them, gathered by a probe
+  // that only the bank-write build binds into the SRAM wrappers
+  typedef struct {
+    int bank;
+    logic [7:0] address;
+    logic [63:0] data;
+  } bank_write_t;
+
+  bank_write_t bank_writes[$];
+  int write_probes = 0;
+  bit eco_revision = 0;
+
+  function automatic void note_bank_write(int bank, logic [7:0] address, logic [63:0] data);
+    bank_write_t write;
+    write.bank = bank;
+    write.address = address;
+    write.data = data;
+    bank_writes.push_back(write);
+  endfunction
+
   function automatic void fail(string message);
     if (failure == "") failure = $sformatf("cycle %0d: %s", now, message);
   endfunction
@@ -188,6 +208,12 @@ package fpa_model_pkg;
     logic [4:0] words[$];
   endclass
 
+  // a map that a row leaves for the write-back buffer
+  class MapVersion;
+    longint quad;
+    logic [63:0] data;
+  endclass
+
   class BlockHistory;
     longint created[$];
     block_t data[$];
@@ -211,6 +237,12 @@ package fpa_model_pkg;
     // the last quad that wrote each block, by acceptance count
     longint last_writer[address_t];
 
+    // maps enqueued for each index-map word {block, word}, oldest first, and
+    // the blocks that hold index maps of the tiles quads went to
+    MapVersion map_versions[logic [32:0]][$];
+    bit index_blocks[address_t];
+    longint rows_enqueued;
+
     // an item touched since the caches were emptied is held while no more than
     // 64 were touched, and an item not touched since is missing
     bit sure_tiles[logic [21:0]];
@@ -229,6 +261,7 @@ package fpa_model_pkg;
     function new();
       memory = new;
       count = 0;
+      rows_enqueued = 0;
       read_modify_writes = 0;
       multi_cycle_quads = 0;
       conflicts = 0;
@@ -246,6 +279,8 @@ package fpa_model_pkg;
       history.delete();
       lenient.delete();
       last_writer.delete();
+      map_versions.delete();
+      index_blocks.delete();
       recent.delete();
       empty_caches();
     endfunction
@@ -363,6 +398,7 @@ package fpa_model_pkg;
       count_of_samples = sample_count(samples);
       sample_mask = 8'((1 << count_of_samples) - 1);
       map_address = tile_address(tx, ty);
+      index_blocks[map_address] = 1;
       tile_key = {11'(tx), 11'(ty)};
       any_coverage = 0;
       writes_of_quad = new;
@@ -443,6 +479,16 @@ package fpa_model_pkg;
               writes[chosen[pixel]] = 1;
               written_word[chosen[pixel]] = value;
             end
+        end
+
+        // the ECO revision enqueues only a row whose map changed
+        if (!eco_revision || merged != map) begin
+          MapVersion version;
+          version = new;
+          version.quad = count;
+          version.data = merged;
+          map_versions[{map_address, 5'(word)}].push_back(version);
+          rows_enqueued++;
         end
 
         note_write(map_address, memory.read(map_address));

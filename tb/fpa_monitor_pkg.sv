@@ -9,6 +9,145 @@ package fpa_monitor_pkg;
     return "no difference outside tolerated pointer values";
   endfunction
 
+  // every index-map bank write must be a fill word of the block being filled,
+  // or a map that a row enqueued for its word, in order. The buffer may merge a
+  // map into a pending entry of the same word, so older maps may be skipped.
+  class IndexWrites;
+    Reference reference;
+    bit filling;
+    address_t fill_address;
+    block_t fill_data;
+    int fill_entry;
+    bit fill_seen[32];
+    int fill_count;
+    address_t entry_block[int];
+    logic [63:0] last_written[logic [32:0]];
+    longint map_writes;
+    longint fill_writes;
+    longint reset_writes;
+    int corrupt_at;
+
+    function new(Reference reference);
+      this.reference = reference;
+      map_writes = 0;
+      fill_writes = 0;
+      reset_writes = 0;
+      corrupt_at = -1;
+      reset();
+    endfunction
+
+    function void reset();
+      filling = 0;
+      entry_block.delete();
+      last_written.delete();
+    endfunction
+
+    function longint writes();
+      return map_writes + fill_writes;
+    endfunction
+
+    function void read_request(address_t address, block_t data);
+      if (!reference.index_blocks.exists(address)) return;
+      if (filling)
+        fail($sformatf("read request for index map %07h while %0d words of the fill of %07h are still to be written",
+                       address, 32 - fill_count, fill_address));
+      filling = 1;
+      fill_address = address;
+      fill_data = data;
+      fill_entry = -1;
+      fill_count = 0;
+      foreach (fill_seen[w]) fill_seen[w] = 0;
+    endfunction
+
+    // maps of finished quads must be in the banks before a fill or at the end.
+    // Maps up to the newest one equal to the word's last write count as
+    // written, because the buffer may have merged them into that write.
+    function void check_written(string when, longint finished);
+      foreach (reference.map_versions[key]) begin
+        int merged;
+        merged = -1;
+        if (last_written.exists(key))
+          foreach (reference.map_versions[key][i])
+            if (reference.map_versions[key][i].quad <= finished && reference.map_versions[key][i].data === last_written[key])
+              merged = i;
+        for (int i = 0; i <= merged; i++) void'(reference.map_versions[key].pop_front());
+        if (reference.map_versions[key].size() > 0 && reference.map_versions[key][0].quad <= finished) begin
+          fail($sformatf("%s: index map %07h word %0d still lacks the map %016h of quad %0d, which has finished (Ordering)",
+                         when, key[32:5], key[4:0], reference.map_versions[key][0].data, reference.map_versions[key][0].quad));
+          return;
+        end
+      end
+    endfunction
+
+    function void write(int bank, logic [7:0] address, logic [63:0] data);
+      int entry;
+      int row;
+      int pair;
+      int word;
+      logic [32:0] key;
+      int found;
+
+      entry = int'(address[7:2]);
+      row = 2 * int'(address[1:0]) + bank / 4;
+      pair = (bank % 4) ^ int'(address[1:0]);
+      word = 4 * row + pair;
+
+      // fill: one whole block into one entry
+      if (filling) begin
+        if (fill_entry < 0) begin
+          check_written($sformatf("fill of index map %07h", fill_address), reference.completed);
+          fill_entry = entry;
+          foreach (entry_block[e]) if (entry_block[e] == fill_address) entry_block.delete(e);
+          entry_block.delete(entry);
+        end
+        if (entry != fill_entry || fill_seen[word] || data !== fill_data[64*word +: 64]) begin
+          fail($sformatf("index-map bank %0d address %02h written with %016h during the fill of %07h into entry %0d, which needs word %0d to be %016h%s (Service of a miss)",
+                         bank, address, data, fill_address, fill_entry, word, fill_data[64*word +: 64],
+                         fill_seen[word] ? " once" : ""));
+          return;
+        end
+        fill_seen[word] = 1;
+        last_written[{fill_address, 5'(word)}] = data;
+        fill_count++;
+        fill_writes++;
+        if (fill_count == 32) begin
+          filling = 0;
+          entry_block[entry] = fill_address;
+        end
+        return;
+      end
+
+      // map write-back
+      if (map_writes == longint'(corrupt_at)) data[0] = ~data[0];
+      if (!entry_block.exists(entry)) begin
+        fail($sformatf("index-map bank %0d address %02h written with %016h, but no tile was filled into entry %0d",
+                       bank, address, data, entry));
+        return;
+      end
+      key = {entry_block[entry], 5'(word)};
+      found = -1;
+      if (reference.map_versions.exists(key))
+        foreach (reference.map_versions[key][i])
+          if (found < 0 && reference.map_versions[key][i].data === data) found = i;
+      if (found < 0) begin
+        fail($sformatf("index-map bank %0d address %02h written with %016h, which is no map that a row left for index map %07h word %0d (%0d pending, the next %s) (Functional ECO, Ordering)",
+                       bank, address, data, entry_block[entry], word,
+                       reference.map_versions.exists(key) ? reference.map_versions[key].size() : 0,
+                       reference.map_versions.exists(key) && reference.map_versions[key].size() > 0
+                         ? $sformatf("%016h", reference.map_versions[key][0].data) : "none"));
+        return;
+      end
+      for (int i = 0; i <= found; i++) void'(reference.map_versions[key].pop_front());
+      last_written[key] = data;
+      map_writes++;
+    endfunction
+
+    function void finish();
+      if (filling) fail($sformatf("the fill of index map %07h ended with %0d of 32 words written", fill_address, fill_count));
+      check_written("end of run", reference.count);
+    endfunction
+  endclass
+
   class Fabric;
     SparseMemory memory;
     Reference reference;
@@ -61,8 +200,11 @@ package fpa_monitor_pkg;
     int writebacks;
     int starved_cycles;
 
+    IndexWrites index_writes;
+
     function new(Reference reference, longint seed);
       this.reference = reference;
+      index_writes = null;
       memory = new;
       random = new(seed ^ 64'h5eed_fab0);
       read_requests = 0;
@@ -196,6 +338,7 @@ package fpa_monitor_pkg;
         read_address = beat[27:0];
         settled[read_address] = reference.completed;
         read_data = memory.read(read_address);
+        if (index_writes != null && write_probes > 0) index_writes.read_request(read_address, read_data);
         read_beat = 0;
         read_ready = now + longint'(random.range(fill_latency_min, fill_latency_max));
         requests.push_back(read_address);

@@ -69,6 +69,7 @@ module fpa_tb;
     string section;
     bit timed;
     int transfers;
+    int latency[$];
     int tile_x[$];
     int tile_y[$];
   endclass
@@ -137,6 +138,8 @@ module fpa_tb;
   Reference reference;
   Fabric fabric;
   Blender blender;
+  IndexWrites index_writes;
+  bit bank_write_check;
 
   // stimulus plan
   item_t items[$];
@@ -740,9 +743,11 @@ module fpa_tb;
     return entry;
   endfunction
 
-  function automatic void case_quad(DirectedCase entry, int x, int y, logic [31:0] coverage);
+  function automatic void case_quad(DirectedCase entry, int x, int y, logic [31:0] coverage,
+                                   int latency = LATENCY_LIMIT);
     put(QUAD, x, y, coverage, random_colors(), CASE_TRANSFER + entry.transfers);
     entry.transfers++;
+    entry.latency.push_back(latency);
     last_x = x;
     last_y = y;
   endfunction
@@ -841,6 +846,32 @@ module fpa_tb;
     settle();
     quad(x, y, 32'h0000_0004);
     case_tile(entry, tx + 3, ty);
+    close_case();
+
+    // thirteen quads in bank pair 3, each row changing its map so that both
+    // revisions enqueue alike, leave entries 0, 1, 2, 6 and 7 of the write-back
+    // buffer pending when the tenth reaches MA. It waits for room, then idles a
+    // cycle as the allocator does after every wait for room, so it and the
+    // quads behind it leave 16 cycles after acceptance.
+    for (int tile = 4; tile < 8; tile++) warm(4 * (tx + tile), y + 3);
+    put(DRAIN);
+    settle();
+    x = 4 * (tx + 4);
+    entry = open_case("write-back buffer at its room limit", 1, "Forwarding and the write-back buffer");
+    case_quad(entry, x + 3, y, '1);
+    case_quad(entry, x + 1, y + 2, '1);
+    case_quad(entry, x + 6, y + 1, 32'hffff_00ff);
+    case_quad(entry, x + 1, y + 2, 32'h00ff_0000);
+    case_quad(entry, x + 1, y + 2, 32'h0000_00ff);
+    case_quad(entry, x + 15, y, 32'hffff_00ff);
+    case_quad(entry, x + 10, y + 1, 32'hffff_00ff);
+    case_quad(entry, x + 5, y + 2, 32'hffff_0000);
+    case_quad(entry, x + 1, y + 2, '1);
+    case_quad(entry, x + 6, y + 1, 32'h00ff_ffff, 16);
+    case_quad(entry, x + 2, y + 1, 32'h00ff_ffff, 16);
+    case_quad(entry, x + 7, y, 32'hffff_0000, 16);
+    case_quad(entry, x + 2, y + 1, 32'hffff_0000, 16);
+    for (int tile = 4; tile < 8; tile++) case_tile(entry, tx + tile, ty);
     close_case();
 
     // fill all 64 index-map entries with dirty tiles in order, then miss once
@@ -1217,6 +1248,7 @@ module fpa_tb;
     previous[1] = null;
     reference.reset();
     reference.adopt(fabric.memory);
+    index_writes.reset();
     blender.clear();
     fabric.reset();
     resets_done++;
@@ -1234,6 +1266,7 @@ module fpa_tb;
     reference.reset();
     reference.memory.blocks.delete();
     fabric.memory.blocks.delete();
+    index_writes.reset();
     blender.clear();
     fabric.reset();
     resets_done++;
@@ -1330,14 +1363,14 @@ module fpa_tb;
       return;
     end
 
-    // with no miss, stall or bank conflict ahead, every beat leaves 11 cycles after acceptance
+    // every beat leaves exactly as many cycles after acceptance as the case expects
     if (current_case.timed)
       foreach (case_records[i])
-        if (case_records[i].first_beat != case_records[i].accepted + LATENCY_LIMIT ||
-            case_records[i].last_beat != case_records[i].accepted + LATENCY_LIMIT) begin
-          fail($sformatf("bench: %s: quad %0d accepted at cycle %0d gave its beats in cycles %0d to %0d, so the quads did not meet in the stages that the case needs",
+        if (case_records[i].first_beat != case_records[i].accepted + current_case.latency[i] ||
+            case_records[i].last_beat != case_records[i].accepted + current_case.latency[i]) begin
+          fail($sformatf("bench: %s: quad %0d accepted at cycle %0d gave its beats in cycles %0d to %0d, %0d cycles after acceptance expected, so the quads did not meet in the stages that the case needs",
                          current_case.title, case_records[i].number, case_records[i].accepted,
-                         case_records[i].first_beat, case_records[i].last_beat));
+                         case_records[i].first_beat, case_records[i].last_beat, current_case.latency[i]));
           return;
         end
 
@@ -1366,8 +1399,12 @@ module fpa_tb;
     latency = 0;
     foreach (case_records[i])
       if (case_records[i].last_beat - case_records[i].accepted > latency) latency = case_records[i].last_beat - case_records[i].accepted;
-    if (current_case.timed) detail = {detail, ", beats 11 cycles after each"};
-    else detail = {detail, $sformatf(", last beat %0d cycles after acceptance", latency)};
+    if (current_case.timed) begin
+      latency = 0;
+      foreach (current_case.latency[i]) if (current_case.latency[i] > latency) latency = current_case.latency[i];
+      if (latency == LATENCY_LIMIT) detail = {detail, ", beats 11 cycles after each"};
+      else detail = {detail, $sformatf(", beats 11 to %0d cycles after each, as the case expects", latency)};
+    end else detail = {detail, $sformatf(", last beat %0d cycles after acceptance", latency)};
     $display("%s: pass, %s, written-back index maps as the model has them (%0d)", current_case.title, detail,
              current_case.tile_x.size());
     current_case = null;
@@ -1515,6 +1552,13 @@ module fpa_tb;
       end
       compared++;
     end
+    if (write_probes > 0) begin
+      index_writes.finish();
+      $display("note: %0d index-map bank writes in the %s revision: %0d maps of %0d rows enqueued, %0d fill words, %0d in the cycles after a reset began",
+               index_writes.writes(), revision, index_writes.map_writes, reference.rows_enqueued,
+               index_writes.fill_writes, index_writes.reset_writes);
+      $display("FIGURE index_map_writes %0d", index_writes.writes());
+    end else $display("note: index-map bank writes are not observed in this build");
     check_expectations();
     $display("note: %0d quads, %0d beats, %0d configuration packets, %0d resets", blender.quads, blender.beats,
              configs_accepted, resets_done);
@@ -1656,12 +1700,21 @@ module fpa_tb;
     logic [255:0] fill_data;
     cycle++;
     now = cycle;
+    if (cycle == 1 && bank_write_check && write_probes != 8)
+      fail($sformatf("bench: +bank_writes needs the write probe in all eight index-map banks, %0d found", write_probes));
 
     if (in_reset) begin
       if (cycle - reset_start >= 5 && (quad_ready || blend_valid != 0 || fab_out_valid || fab_in_credit))
         fail($sformatf("outputs active %0d cycles into reset: quad_ready %b blend_valid %b fab_out_valid %b fab_in_credit %b (Reset)",
                        cycle - reset_start, quad_ready, blend_valid, fab_out_valid, fab_in_credit));
       fabric.reset();
+      while (bank_writes.size() > 0) begin
+        bank_write_t write;
+        write = bank_writes.pop_front();
+        if (cycle - reset_start >= 5)
+          fail($sformatf("index-map bank %0d written %0d cycles into reset (Reset)", write.bank, cycle - reset_start));
+        index_writes.reset_writes++;
+      end
       fab_out_credit <= 0;
       fab_in_valid <= 0;
       fab_in_data <= 256'(noise.next());
@@ -1691,6 +1744,11 @@ module fpa_tb;
       blender.step(blend_valid, blend_data, blend_tag);
 
       if (fab_out_valid && !fabric.writing && fab_out_data[28]) writeback_log.push_back(fab_out_data[27:0]);
+      while (bank_writes.size() > 0) begin
+        bank_write_t write;
+        write = bank_writes.pop_front();
+        index_writes.write(write.bank, write.address, write.data);
+      end
       fabric.step(fab_out_valid, fab_out_data, fab_in_credit, credit, fill_valid, fill_data);
       reference.keep_from = fabric.writing && fabric.write_oldest < reference.completed ? fabric.write_oldest
                                                                                          : reference.completed;
@@ -1743,9 +1801,14 @@ module fpa_tb;
     tracing = $test$plusargs("trace");
     random = new(longint'(seed) * 1000003 + longint'(test.len()) * 7 + longint'(test[0]));
     noise = new(longint'(seed) + 77);
+    eco_revision = revision == "eco";
     reference = new;
     fabric = new(reference, longint'(seed));
     blender = new(reference, fabric);
+    index_writes = new(reference);
+    fabric.index_writes = index_writes;
+    bank_write_check = $test$plusargs("bank_writes");
+    if (!$value$plusargs("corrupt_index_write=%d", index_writes.corrupt_at)) index_writes.corrupt_at = -1;
 
     cycle = 0;
     now = 0;
