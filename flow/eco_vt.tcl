@@ -1,17 +1,15 @@
 # Repair on the routed database by threshold-voltage swaps only.
 #
 # The ASAP7 cells of one function have the same outline and pins in every
-# Vt flavour, so a swap from RVT or LVT to SLVT changes neither placement nor
-# routing: the wires, and with them the extracted parasitics, stay as they
-# are, and no router runs. The SLVT share of the cells (14.1% on the fifth
-# build's route) has room under its 35% limit.
-#
-# Setup: the cells on each failing path at SS, worst endpoint first, go to
-# SLVT, the launching scan flop included. A path's swaps are kept only if the worst hold slack at FF stays at
-# or above hold_floor (or its value before the round, if that is lower),
-# the total negative hold slack at FF does not grow, and the worst setup
-# slack at SS does not get worse; otherwise they are undone. Slew: the driver of every pin over its slew limit at SS goes to
-# SLVT, under the same hold guard.
+# Vt flavour, so a swap changes neither placement nor routing: the wires and
+# their extracted parasitics stay as they are, and no router runs. Setup is
+# repaired to SETUP_TARGET at SS and hold to HOLD_TARGET at FF, in four
+# rounds: the cells of each path under the setup target go to SLVT; then
+# the clock leaf above a still failing path's capturing register goes one Vt
+# slower or the one above its launching register one Vt faster; then the
+# cells of each path under the hold target go one Vt slower; last, the
+# driver of every pin over its slew limit goes to SLVT. Each swap is kept
+# only if hold keeps its guard and setup does not get worse.
 source flow/eco_common.tcl
 read_routed 5_2_detail_route.odb 5_2_detail_route.spef
 set block [ord::get_db_block]
@@ -20,7 +18,11 @@ set reports $::env(BUILD)/reports
 
 set hold_floor 2.0
 set path_limit 400
-set rounds 8
+set rounds 20
+
+# setup is repaired to a margin over zero: the flow's timing here agrees
+# with sign-off's to about 0.3 ps, and the rest covers a rebuild's spread
+set setup_target $::env(SETUP_TARGET)
 
 set before [report_corners "after detailed route"]
 
@@ -110,11 +112,11 @@ set undone 0
 set swapped 0
 for {set round 0} {$round < $rounds} {incr round} {
   set setup_now [worst WC max]
-  if {$setup_now >= 0} break
+  if {$setup_now >= $setup_target} break
   # The paths' cells are read before any swap: a swap retimes the design and
   # leaves the path objects stale.
   set path_cells [lmap path_end [find_timing_paths -path_delay max -scenes WC -group_path_count $path_limit \
-    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {path_insts $path_end}]
+    -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack] {path_insts $path_end}]
   set changed 0
   foreach insts $path_cells {
     set undo [swap $insts]
@@ -134,6 +136,191 @@ for {set round 0} {$round < $rounds} {incr round} {
     set changed 1
   }
   report_corners "after Vt round $round ($kept paths kept, $undone undone, $swapped cells swapped)"
+  if {!$changed} break
+}
+
+# useful skew on the clock leaves
+# A failing path whose cells are all SLVT already can still gain from its
+# clock: the leaf buffer above the capturing register goes one Vt slower,
+# or the one above the launching register one Vt faster. A swap is kept if
+# the endpoint gains, the worst and total setup slack at SS do not get
+# worse and hold keeps its guard. Leaves that clock a port register are
+# left alone, since the port budgets hold those registers near the mean.
+proc clock_twin {inst step} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(BUF\w+_ASAP7_75t_)(R|L|SL)$} $name -> base vt]} {
+    return NULL
+  }
+  set order {R L SL}
+  set next [expr {[lsearch $order $vt] + $step}]
+  if {$next < 0 || $next >= [llength $order]} {
+    return NULL
+  }
+  return [$::db findMaster $base[lindex $order $next]]
+}
+
+proc pin_named {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}
+
+# the buffer driving a register's clock pin, where every load it drives is
+# a scan flop; NULL otherwise
+proc leaf_driver {clock_pin_name} {
+  set pin [pin_named $clock_pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return NULL
+  }
+  set driver NULL
+  foreach candidate [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    } elseif {[$candidate isInputSignal] && ![string match SDF* [[[$candidate getInst] getMaster] getName]]} {
+      return NULL
+    }
+  }
+  return $driver
+}
+
+proc endpoint_slack {name} {
+  set pin [pin_named $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no pin named $name"
+  }
+  set ends [find_timing_paths -path_delay max -scenes WC -to $pin -group_path_count 1]
+  return [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 1e9}]
+}
+
+set port_registers {}
+foreach cell [concat [get_fanout -from [get_ports -filter "direction == input" {quad_* fab_* blend_*}] -flat -endpoints_only -only_cells -trace_arcs timing] \
+    [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs timing]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+puts "port registers, whose leaves keep their buffers: [dict size $port_registers]"
+proc clocks_port_register {leaf} {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $::port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set skew_kept 0
+set skew_tried 0
+for {set round 0} {$round < $rounds} {incr round} {
+  set setup_now [worst WC max]
+  if {$setup_now >= $setup_target} break
+  set ends [lmap path_end [find_timing_paths -path_delay max -scenes WC -group_path_count $path_limit \
+    -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack] {
+    list [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]]
+  }]
+  set changed 0
+  foreach end $ends {
+    lassign $end end_name start_name
+    if {![string match */* $end_name]} continue
+    set candidates [list [leaf_driver [regsub {/[^/]+$} $end_name /CLK]] -1]
+    if {[string match */CLK $start_name]} {
+      lappend candidates [leaf_driver $start_name] 1
+    }
+    foreach {leaf step} $candidates {
+      if {$leaf eq "NULL" || [clocks_port_register $leaf]} continue
+      set twin [clock_twin $leaf $step]
+      if {$twin eq "NULL"} continue
+      incr skew_tried
+      set before_end [endpoint_slack $end_name]
+      set before_total [total WC max]
+      set master [$leaf getMaster]
+      $leaf swapMaster $twin
+      if {[endpoint_slack $end_name] < $before_end + 0.5 || [worst WC max] < $setup_now - 0.05 || [total WC max] < $before_total - 0.05 \
+          || [worst BC min] < $guard || [total BC min] < $hold_total - 0.05} {
+        $leaf swapMaster $master
+        continue
+      }
+      set setup_now [worst WC max]
+      incr skew_kept
+      set changed 1
+      break
+    }
+  }
+  report_corners "after clock round $round ($skew_kept leaf buffers swapped of $skew_tried tried)"
+  if {!$changed} break
+}
+
+# hold to its margin by slower cells
+# Endpoints under hold_target at FF get the cells of their fastest path one
+# Vt slower (SLVT to LVT, LVT to RVT), one cell at a time from the
+# endpoint back. A swap is kept if the endpoint's hold gains and setup at SS
+# stays at or above its target (or where it was, if lower) with no more
+# total negative slack; registers, clock gates and clock cells stay.
+set hold_target $::env(HOLD_TARGET)
+proc slower_twin {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> base vt]} {
+    return NULL
+  }
+  if {[string match ICG* $name] || [string match DFF* $name] || [string match SDF* $name]} {
+    return NULL
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return NULL
+    }
+  }
+  set twin [$::db findMaster $base[expr {$vt eq "SL" ? "L" : "R"}]]
+  if {$twin eq "NULL" || [dont_use [$twin getName]]} {
+    return NULL
+  }
+  return $twin
+}
+
+proc endpoint_hold {name} {
+  set pin [pin_named $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no pin named $name"
+  }
+  set ends [find_timing_paths -path_delay min -scenes BC -to $pin -group_path_count 1]
+  return [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 1e9}]
+}
+
+set hold_kept 0
+set hold_tried 0
+for {set round 0} {$round < $rounds} {incr round} {
+  if {[worst BC min] >= $hold_target} break
+  set ends [lmap path_end [find_timing_paths -path_delay min -scenes BC -group_path_count $path_limit \
+    -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack] {
+    list [get_full_name [get_property $path_end endpoint]] [lreverse [path_insts $path_end]]
+  }]
+  set changed 0
+  foreach end $ends {
+    lassign $end end_name insts
+    if {![string match */* $end_name]} continue
+    foreach inst $insts {
+      set twin [slower_twin $inst]
+      if {$twin eq "NULL"} continue
+      incr hold_tried
+      set setup_floor [expr {min($setup_target, [worst WC max])}]
+      set setup_total [total WC max]
+      set hold_worst [worst BC min]
+      set before_end [endpoint_hold $end_name]
+      set master [$inst getMaster]
+      $inst swapMaster $twin
+      if {[endpoint_hold $end_name] < $before_end + 0.2 || [worst WC max] < $setup_floor - 0.05 \
+          || [total WC max] < $setup_total - 0.05 || [worst BC min] < $hold_worst - 0.05} {
+        $inst swapMaster $master
+        continue
+      }
+      incr hold_kept
+      set changed 1
+      if {[endpoint_hold $end_name] >= $hold_target} break
+    }
+  }
+  report_corners "after hold round $round ($hold_kept cells one Vt slower of $hold_tried tried)"
   if {!$changed} break
 }
 
@@ -196,6 +383,8 @@ foreach inst [$block getInsts] {
 set summary [open $reports/eco_vt.txt w]
 puts $summary $before
 puts $summary "setup: $kept paths kept, $undone undone, $swapped cells to SLVT; hold guard at FF [format %.1f $guard] ps"
+puts $summary "clock leaves: $skew_kept buffers swapped one Vt for useful skew, of $skew_tried tried"
+puts $summary "hold: $hold_kept cells one Vt slower, of $hold_tried tried, for hold at FF of [format %.1f $hold_target] ps"
 puts $summary "slew: $slew_before pins over the limit at SS before, $slew_left after; $slew_swapped drivers to SLVT"
 puts $summary [format "SLVT: %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 puts $summary $after

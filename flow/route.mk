@@ -1,6 +1,6 @@
 # scan stitching, clock tree and routing
 
-.PHONY: stitch cts global-route route eco-clock eco eco-vt final scan-sim scan-sim-final scan-sim-fault
+.PHONY: stitch cts global-route route eco-clock eco eco-vt eco-size final scan-sim scan-sim-final scan-sim-fault
 
 CORNER_SETUP := flow/corners.tcl
 
@@ -64,20 +64,33 @@ $(BUILD)/stamps/eco: $(BUILD)/5_3_eco_clock.odb $(BUILD)/5_3_eco_clock.spef FORC
 $(BUILD)/5_4_eco.odb: $(BUILD)/stamps/eco
 	$(call STAGE,eco)
 
+# setup and hold margins, in ps, that the routed rounds repair to
+export SETUP_TARGET ?= 5
+export HOLD_TARGET ?= 2
+
 # Threshold-voltage swaps on the routed database: no cell moves and no wire
 # changes, so no router runs and the extracted parasitics stay valid.
 $(BUILD)/stamps/eco_vt: $(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_detail_route.spef FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco_vt.tcl flow/eco_common.tcl $(CORNER_SETUP) $(COMMON),)
+	$(call stamp,$(filter-out FORCE,$^) flow/eco_vt.tcl flow/eco_common.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_TARGET) $(HOLD_TARGET))
 
 $(BUILD)/5_5_eco_vt.odb: $(BUILD)/stamps/eco_vt
 	$(call STAGE,eco_vt)
 
-# The final stage's input. ROUTED_REPAIR = vt (the default) takes it from the
-# threshold-voltage swaps on the routed database; 1 from the two repair rounds
-# that move cells and route again (port registers, then setup and hold), whose
-# routing has not converged on a routed build; 0 straight from detailed routing.
+# sizing and hold round after the swaps; only its changed nets are routed again
+$(BUILD)/stamps/eco_size: $(BUILD)/5_5_eco_vt.odb $(BUILD)/5_2_detail_route.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/eco_size.tcl flow/eco_common.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_TARGET) $(HOLD_TARGET))
+
+$(BUILD)/5_6_eco_size.odb: $(BUILD)/stamps/eco_size
+	$(call STAGE,eco_size)
+
+# The final stage's input. ROUTED_REPAIR = vt (the default) takes it from
+# the threshold-voltage swaps on the routed database; size from the sizing
+# round after them, whose routing stopped on a pin without access in its
+# trial; 1 from the two repair rounds that move cells and route again (port
+# registers, then setup and hold), whose routing has not converged on a
+# routed build; 0 straight from detailed routing.
 export ROUTED_REPAIR ?= vt
-export FINAL_INPUT := $(if $(filter 0,$(ROUTED_REPAIR)),5_2_detail_route,$(if $(filter vt,$(ROUTED_REPAIR)),5_5_eco_vt,5_4_eco))
+export FINAL_INPUT := $(if $(filter 0,$(ROUTED_REPAIR)),5_2_detail_route,$(if $(filter vt,$(ROUTED_REPAIR)),5_5_eco_vt,$(if $(filter size,$(ROUTED_REPAIR)),5_6_eco_size,5_4_eco)))
 
 $(BUILD)/stamps/final: $(BUILD)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,$< flow/final.tcl $(COMMON),$(FINAL_INPUT))
@@ -92,6 +105,7 @@ route: $(BUILD)/5_2_detail_route.odb
 eco-clock: $(BUILD)/5_3_eco_clock.odb
 eco: $(BUILD)/5_4_eco.odb
 eco-vt: $(BUILD)/5_5_eco_vt.odb
+eco-size: $(BUILD)/5_6_eco_size.odb
 final: $(BUILD)/6_final.odb
 
 # scan shift through every chain, and once through a chain with a flop bypassed
@@ -117,7 +131,7 @@ signoff: $(BUILD)/6_final.odb
 
 # clock arrival at the port registers after the tree, and its fault
 CLOCK_CHECK = FLOW_HOME=$(FLOW_HOME) ORFS_VARS=$(ORFS_VARS) $(OPENROAD) -exit -no_init -threads $(THREADS) tests/clock/check_clock.tcl
-.PHONY: clocks clocks-final clocks-fault utilization utilization-final utilization-fault
+.PHONY: clocks clocks-final clocks-eco clocks-fault utilization utilization-final utilization-fault
 
 clocks: $(BUILD)/5_1_global_route.odb
 	CLOCK_DB=$< $(CLOCK_CHECK)
@@ -132,6 +146,18 @@ $(BUILD)/6_final.spef: $(BUILD)/stamps/extract_final
 
 clocks-final: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	CLOCK_DB=$< CLOCK_SPEF=$(BUILD)/6_final.spef $(CLOCK_CHECK)
+
+# the ECO's final database with its own extracted parasitics
+build/eco/stamps/extract_final: build/eco/6_final.odb FORCE
+	$(call stamp,$< flow/extract.tcl $(COMMON),)
+
+build/eco/6_final.spef: build/eco/stamps/extract_final
+	mkdir -p build/eco/logs
+	EXTRACT_STAGE=6_final BUILD=build/eco FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) ORFS_VARS=$(ORFS_VARS) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -log build/eco/logs/extract.log flow/extract.tcl
+
+clocks-eco: build/eco/6_final.odb build/eco/6_final.spef
+	CLOCK_DB=$< CLOCK_SPEF=build/eco/6_final.spef $(CLOCK_CHECK)
 
 clocks-fault: $(BUILD)/5_1_global_route.odb
 	CLOCK_DB=$< BAD_DB=$(BUILD)/clock_bad.odb $(OPENROAD) -exit -no_init tests/clock/make_bad.tcl
