@@ -133,5 +133,6 @@ ci:
 # scan stitching, clock tree and routing
 include flow/route.mk
 
-# hand-off views
+# the functional ECO on the routed base, and the hand-off views
+include flow/eco.mk
 include flow/views.mk

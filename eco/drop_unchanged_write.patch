@@ -58,7 +58,6 @@
    end
  
    // a refill merges its entry under a mask, because a variable slice written here becomes a
-Only in b/rtl: fpa_allocator.v.orig
 --- a/rtl/fpa_map_merge.v
 +++ b/rtl/fpa_map_merge.v
 @@ -11,7 +11,8 @@
@@ -105,4 +104,3 @@ Only in b/rtl: fpa_allocator.v.orig
 +  assign changed = even_changed | odd_changed;
 +
  endmodule
-Only in b/rtl: fpa_map_merge.v.orig

@@ -21,6 +21,19 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # scan chains are stitched after placement
+# scan ports in functional mode, and every port while the chains shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = ["quad_*", "blend_*", "fab_*", "scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -33,21 +46,16 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by the two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "the reset is held inactive while chains shift"
-
 [power]
 workload = "test=workload"
 
 # against the routed base
 [frozen]
 start = "build/fpa/6_final.odb"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the change goes into the routed base as an ECO; signals route no higher than M7, so the straps on M8 and M9 and the vias down to M7 are the power grid alone"
+except = ["allocator.fl_changed*"]
+reason = "the change goes into the routed base as an ECO, which places its new cells with every base cell and macro locked; signals route no higher than M7, so the straps on M8 and M9 and the vias down to M7 are the power grid alone; the two flops of the change join the clock leaves of base allocator registers, so the tree gains two sinks and nothing else"
 
 # instances added or moved by the change
 [[goal]]

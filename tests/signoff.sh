@@ -1,36 +1,63 @@
 #!/bin/bash
-# the whole sign-off of a built design: the command on every check, then the project's own scripts
+# the whole sign-off of both revisions: the command on every check, then the project's own scripts
+# The base's sign-off runs while the ECO is built on the base's routed
+# database; the ECO's sign-off and the own checks follow. Each step's output
+# goes to build/signoff_logs/NAME.log. The ECO stage stops after placement
+# (ECO_ROUTE=0) until its new paths meet setup, so its database and every
+# step that reads it fail, as listed in signoff/pending.
 cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
 build="${BUILD:-build/fpa}"
+eco=build/eco
+logs=build/signoff_logs
+rm -rf "$logs"
+mkdir -p "$logs"
 passed=0
 failed=0
 failed_names=""
 
-step() {
-  local name="$1"
-  shift
-  echo "=== $name"
-  if "$@"; then
+record() {
+  local name="$1" status="$2" seconds="$3"
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "=== $name: passed"
+    echo "=== $name: passed, $seconds s"
   else
     failed=$((failed + 1))
     failed_names="$failed_names $name"
-    echo "=== $name: FAILED"
+    echo "=== $name: FAILED, $seconds s (log $logs/$name.log)"
   fi
 }
 
-# only a whole run that ends in SIGNOFF PASS signs the design off
-signoff_all() {
-  signoff run signoff/fpa.toml -j "$threads" --out build/signoff/full | tee build/signoff_full.log
-  [ "${PIPESTATUS[0]}" -eq 0 ] && tail -n 1 build/signoff_full.log | grep -q "^SIGNOFF PASS"
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  "$@" > "$logs/$name.log" 2>&1
+  record "$name" $? $((SECONDS - start))
 }
 
-mkdir -p build
-step signoff signoff_all
+# only a whole run that ends in SIGNOFF PASS signs a revision off
+signoff_all() {
+  local config="$1" out="$2" jobs="$3"
+  signoff run "signoff/$config.toml" -j "$jobs" --out "build/signoff/$out" ${SIGNOFF_ARGS:-}
+  local status=$?
+  [ "$status" -eq 0 ] || return 1
+  tail -n 1 "$logs/signoff_$config.log" | grep -q "^SIGNOFF PASS"
+}
+
+# base sign-off beside the ECO's build
+base_jobs=$(( threads > 4 ? threads / 2 : 2 ))
+start=$SECONDS
+signoff_all fpa full "$base_jobs" > "$logs/signoff_fpa.log" 2>&1 &
+base_pid=$!
+step eco_function make eco-function ECO_ROUTE="${ECO_ROUTE:-0}" THREADS=$(( threads - base_jobs > 4 ? threads - base_jobs : 4 ))
+wait "$base_pid"
+record signoff_fpa $? $((SECONDS - start))
+step signoff_fpa_eco signoff_all fpa_eco eco_full "$threads"
+
+# own checks on the base
 step four_state tests/four_state/run.sh
-step four_state_fault bash -c '! tests/four_state/run.sh +no_reset >/dev/null'
+step four_state_fault bash -c '! tests/four_state/run.sh +no_reset'
 step scan_shift make scan-sim-final THREADS="$threads"
 step scan_shift_fault make scan-sim-fault THREADS="$threads"
 step targets make targets THREADS="$threads"
@@ -42,6 +69,21 @@ step clocks_fault make clocks-fault THREADS="$threads"
 step utilization make utilization-final THREADS="$threads"
 step utilization_fault make utilization-fault THREADS="$threads"
 
+# own checks on the ECO
+step eco_patch_fault make eco-patch-fault
+step eco_four_state env FOUR_STATE_RTL="$eco/rtl" tests/four_state/run.sh
+step eco_scan_shift make scan-sim-eco THREADS="$threads"
+step eco_cells env TARGET_DB="$eco/6_final.odb" openroad -exit -no_init tests/targets/check_cells.tcl
+step eco_clocks make clocks-eco THREADS="$threads"
+step eco_utilization env UTIL_DB="$eco/6_final.odb" openroad -exit -no_init tests/utilization/check_utilization.tcl
+step eco_macros make macros-eco
+step eco_macros_fault make macros-eco-fault
+
+# hand-off views of both revisions
+step views make views THREADS="$threads"
+step views_eco make views-eco THREADS="$threads"
+
+grep -h "^SIGNOFF" "$logs"/signoff_fpa*.log
 echo "failed:${failed_names:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
