@@ -1,23 +1,23 @@
 #!/bin/bash
-# the checks that run on every landing, in order; each one is counted
+# the checks that run on every landing; each one is counted
+# The function checks and the flow through placement share no file, so they
+# run side by side, each group in order; every step's output goes to its own
+# log, which is printed when the step ends.
 cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
-passed=0
-failed=0
-failed_names=""
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
 
 step() {
   local name="$1"
   shift
-  echo "=== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: passed"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "passed" > "$logs/$name.status"
   else
-    failed=$((failed + 1))
-    failed_names="$failed_names $name"
-    echo "=== $name: FAILED"
+    echo "FAILED" > "$logs/$name.status"
   fi
+  { echo "=== $name"; cat "$logs/$name.log"; echo "=== $name: $(cat "$logs/$name.status")"; }
 }
 
 signoff_only() {
@@ -29,16 +29,40 @@ signoff_only() {
   tail -n 1 "build/ci_$out.log" | grep -qE "SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-mkdir -p build
-step model_tests python3 -m unittest discover -s model
-step four_state tests/four_state/run.sh
-step four_state_fault bash -c '! tests/four_state/run.sh +no_reset >/dev/null'
-step function signoff_only function --only lock,design,bench,mutants,coverage
-step flow make place THREADS="$threads"
-step early signoff_only early --early build/fpa/3_2_detail_place.odb
-step targets make targets
-step targets_fault make targets-fault
+function_group() {
+  step model_tests python3 -m unittest discover -s model
+  step four_state tests/four_state/run.sh
+  step four_state_fault bash -c '! tests/four_state/run.sh +no_reset >/dev/null'
+  step function signoff_only function --only lock,design,bench,mutants,coverage
+  step bank_writes tb/checks.sh bank_writes
+  step bench_faults tb/checks.sh faults
+  step eco_patch_fault make eco-patch-fault
+}
 
+flow_group() {
+  step flow make place THREADS="$threads"
+  step early signoff_only early --early build/fpa/3_2_detail_place.odb
+  step targets make targets
+  step targets_fault make targets-fault
+}
+
+function_group &
+function_pid=$!
+flow_group
+wait "$function_pid"
+
+steps="model_tests four_state four_state_fault function bank_writes bench_faults eco_patch_fault flow early targets targets_fault"
+passed=0
+failed=0
+failed_names=""
+for name in $steps; do
+  if [ "$(cat "$logs/$name.status" 2>/dev/null)" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failed_names="$failed_names $name"
+  fi
+done
 echo "failed:${failed_names:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
