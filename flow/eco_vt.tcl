@@ -142,7 +142,8 @@ for {set round 0} {$round < $rounds} {incr round} {
 # useful skew on the clock leaves
 # A failing path whose cells are all SLVT already can still gain from its
 # clock: the leaf buffer above the capturing register goes one Vt slower,
-# or the one above the launching register one Vt faster. A swap is kept if
+# or the one above the launching register one Vt faster, and then the
+# buffer one level up, where it drives only such leaves. A swap is kept if
 # the endpoint gains, the worst and total setup slack at SS do not get
 # worse and hold keeps its guard. Leaves that clock a port register are
 # left alone, since the port budgets hold those registers near the mean.
@@ -209,6 +210,36 @@ proc clocks_port_register {leaf} {
   return 0
 }
 
+# the buffer one level above a leaf, where every load it drives is a leaf
+# buffer whose loads are scan flops and none a port register; NULL otherwise
+proc trunk_driver {leaf} {
+  if {$leaf eq "NULL"} {
+    return NULL
+  }
+  set net [[$leaf findITerm A] getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![string match BUF* [[$load getMaster] getName]] || [clocks_port_register $load]} {
+      return NULL
+    }
+    foreach sink [[[$load findITerm Y] getNet] getITerms] {
+      if {[$sink isInputSignal] && ![string match SDF* [[[$sink getInst] getMaster] getName]]} {
+        return NULL
+      }
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return NULL
+  }
+  return $driver
+}
+
 set skew_kept 0
 set skew_tried 0
 for {set round 0} {$round < $rounds} {incr round} {
@@ -222,10 +253,14 @@ for {set round 0} {$round < $rounds} {incr round} {
   foreach end $ends {
     lassign $end end_name start_name
     if {![string match */* $end_name]} continue
-    set candidates [list [leaf_driver [regsub {/[^/]+$} $end_name /CLK]] -1]
+    set capture [leaf_driver [regsub {/[^/]+$} $end_name /CLK]]
+    set candidates [list $capture -1]
+    set launch NULL
     if {[string match */CLK $start_name]} {
-      lappend candidates [leaf_driver $start_name] 1
+      set launch [leaf_driver $start_name]
+      lappend candidates $launch 1
     }
+    lappend candidates [trunk_driver $capture] -1 [trunk_driver $launch] 1
     foreach {leaf step} $candidates {
       if {$leaf eq "NULL" || [clocks_port_register $leaf]} continue
       set twin [clock_twin $leaf $step]
