@@ -10,10 +10,13 @@ from the fifth build of the frozen RTL (commit 4070049), routed with the flow
 of commit 8562780 and finished with the threshold-voltage stage of commit
 7a19d7f, unless another run is named.
 
-This revision is not signed off. The whole sign-off run on its final database
-misses setup at SS by 11.9 ps at 8 of 28,905 endpoints (TNS -32 ps) and
-passes every other check. The worst path runs from ``fab_in_valid`` into the
-fabric link's fill clock gate.
+This revision is not signed off. On the fifth build's route with the
+threshold-voltage stage of 19545c7, a whole sign-off run passes every check
+but record (setup +5.4 ps at SS, hold +0.4 ps at FF); the sixth build, from
+a clean checkout of the current flow, misses setup at SS by 2.7 ps after the
+same stage. The port timing and view figures below were taken on the fifth
+build before that stage (setup -11.9 ps at SS), so their slacks are older
+than the sign-off figures; the budgets and arcs are the same.
 
 Ports
 -----
@@ -382,9 +385,10 @@ grid.
      - Status
    * - Base
      - The frozen RTL (commit 4070049)
-     - Routed clean. DRC, LVS, hold, IR drop and the port checks pass, and
-       setup at SS misses by 11.9 ps at 8 endpoints. Views written and
-       checked
+     - Routed clean. On the fifth build's route with the routed rounds of
+       19545c7 every sign-off check passes but record; the sixth build from a
+       clean checkout misses setup at SS by 2.7 ps. Views written and
+       checked on the fifth build
    * - ECO
      - The allocator drops the index-map bank write of a row whose merge
        changed no pointer. Two flip-flops (``allocator.fl_changed[1:0]``)
@@ -392,8 +396,10 @@ grid.
        of the row's coverage OR as the write-back enqueue. The change is
        about 120 gates beside the index-map bank interface
      - Testbench passes on the patched RTL. The physical stage (``make
-       eco-function``) is being written. Layout, timing, sign-off and
-       views are not yet measured
+       eco-function``) places the change (283 gates, 2 flops, no base cell
+       moved) but does not route it, because the change flag misses setup
+       at SS by 253 ps in the flow's estimate. Layout, sign-off and views
+       are not measured
 
 The ECO is applied as a script on the routed base database. It adds at most
 300 instances or moves, places them in the room kept at the index-map bank

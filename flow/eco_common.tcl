@@ -109,8 +109,8 @@ proc eco_route {name} {
   if {[llength $changed_cells] || [dict size $reroute]} {
     # The router can stop on a pin without an access point (DRT-1231) on a
     # net that the round did not touch. That net loses its wires too and the
-    # router runs again, up to twice; only then is every net routed
-    # again along the kept global routes, which takes about two hours here.
+    # router runs again, up to four times; the stage then stops, because
+    # routing every net again takes about two hours here.
     set attempts 0
     while {[catch {tee -variable route_output [list detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1]} message]} {
       incr attempts
@@ -122,15 +122,8 @@ proc eco_route {name} {
           set iterm [$block findITerm $candidate]
         }
       }
-      if {$attempts > 2 || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        puts "detailed routing of the changed nets stopped: $message; routing every net again"
-        foreach net [$block getNets] {
-          if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
-        }
-        detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
-        break
+      if {$attempts > 4 || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed routing of the changed nets stopped after $attempts attempts: $message"
       }
       set stuck_net [$iterm getNet]
       puts "detailed routing of the changed nets stopped at $pin_name; [$stuck_net getName] is routed again as well"

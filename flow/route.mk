@@ -83,13 +83,13 @@ $(BUILD)/stamps/eco_size: $(BUILD)/5_5_eco_vt.odb $(BUILD)/5_2_detail_route.spef
 $(BUILD)/5_6_eco_size.odb: $(BUILD)/stamps/eco_size
 	$(call STAGE,eco_size)
 
-# The final stage's input. ROUTED_REPAIR = vt (the default) takes it from
-# the threshold-voltage swaps on the routed database; size from the sizing
-# round after them, whose routing stopped on a pin without access in its
-# trial; 1 from the two repair rounds that move cells and route again (port
+# The final stage's input. ROUTED_REPAIR = size (the default) takes it from
+# the sizing round after the threshold-voltage swaps, which changes nothing
+# and runs no router where the swaps met the targets; vt straight from the
+# swaps; 1 from the two repair rounds that move cells and route again (port
 # registers, then setup and hold), whose routing has not converged on a
 # routed build; 0 straight from detailed routing.
-export ROUTED_REPAIR ?= vt
+export ROUTED_REPAIR ?= size
 export FINAL_INPUT := $(if $(filter 0,$(ROUTED_REPAIR)),5_2_detail_route,$(if $(filter vt,$(ROUTED_REPAIR)),5_5_eco_vt,$(if $(filter size,$(ROUTED_REPAIR)),5_6_eco_size,5_4_eco)))
 
 $(BUILD)/stamps/final: $(BUILD)/$(FINAL_INPUT).odb FORCE

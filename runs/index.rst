@@ -262,6 +262,51 @@ the row says otherwise.
      - 
      - 
      - 
+   * - Fifth build's final database timed with the constraints read after the parasitics
+     - 932298b
+     - timing only, flow against sign-off
+     - -11.6 (flow; sign-off -11.9)
+     - -0.03
+     - +0.3 at FF
+     -
+     -
+     -
+   * - Fifth build's route, threshold-voltage stage with margins and the clock-leaf round; final stage; whole sign-off run
+     - 19545c7 (routed rounds), 8562780 (to detailed routing)
+     - final database and GDS; every check passes but the pending row of slack, removed, and record
+     - +5.4 (sign-off)
+     - 0
+     - +0.4 at FF (sign-off)
+     - 0
+     - 0 (drc check, 83 of 414 windows)
+     - 12,684
+   * - Same route, sizing round with incremental routing (trial)
+     - 19545c7, ``eco-size`` outside make
+     - stopped in detailed routing (DRT-1231 on an untouched pin, retry stopped)
+     - +5.2 (flow, before routing)
+     -
+     - +2.0 at FF (flow, before routing)
+     -
+     -
+     -
+   * - Functional ECO on the fifth build's final database
+     - e2f58dc
+     - placement of the change; routing stopped at 40% of iteration 0 (whole block)
+     - -253.0 on the new paths (flow estimate)
+     -
+     - +15.3 at FF on the new paths
+     -
+     -
+     -
+   * - Sixth build, clean checkout, ``make route THREADS=12``
+     - 932298b
+     - global route
+     - -27.8
+     - -0.37
+     - +10.0 at FF
+     - 0
+     -
+     -
 
 The records:
 
@@ -277,3 +322,8 @@ The records:
 * Fifth build: split port registers, slew repair and a second setup pass
 * Threshold-voltage repair on the routed database
 * Sign-off run on the threshold-voltage repair
+* Flow and sign-off timing side by side
+* Setup closure on the routed database
+* Functional ECO: dropping unchanged index-map writes
+* Mutant survivors of the frozen RTL
+* Sixth build from a clean checkout
