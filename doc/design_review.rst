@@ -3,28 +3,43 @@ Design review
 
 Before design work, concrete cases were worked through the plan step by step and its area, pin
 and timing budgets were recomputed. Each finding came with a failing case, and the plan and the
-interface specification contain its fix. The last column names the testbench run or flow step
-that exercises the case.
+interface specification contain its fix. Rows that begin with "Later" were found after design work
+had started, in the testbench, in the model check or in a second review.
+
+"Covered by" names the testbench run, model or flow step that exercises the case. The last
+column gives its result on the frozen RTL (base revision) and on the ECO revision, which is the
+frozen RTL with the functional ECO patch applied. Every bench test, the bank-write check and the
+bench faults were run again on the frozen RTL for this table, on both revisions where they have
+two, and so were the four-state simulation and the Murphi models. Physical runs were not run
+again, and the column names the run record that holds their result.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 9 30 23
+   :widths: 28 7 23 20 22
 
    * - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result on the frozen RTL
    * - A macro row with 14 um channels and 15 um edge strips needed
        8 x 16.72 + 4 x 14 + 2 x 15 = 219.8 um in a 211 um core, and a wider core fell to 51.7%.
      - serious
      - Channels of 12 um and strips of 10 um give 201.8 um, derived again after synthesis.
-     - floorplan run, CI floorplan check
+     - floorplan run (macro legality, floorplan targets, global-route congestion at the channel
+       mouths), CI floorplan check
+     - Not run again. The macro check, the floorplan targets and utilization (64.5%) pass on the
+       fifth build's final database (run record "Sign-off run on the threshold-voltage repair"),
+       and every global route in the runs table ends with no overflow.
    * - Four quads on one position each read the same two banks. Reads had priority, a four-entry
        write buffer overflowed or deadlocked, and a correct stall gave 2 pixels per clock.
      - serious
      - No bank read on a forwarding match, merging by word, 12 entries, drains into idle banks,
        MA stall below eight free entries.
-     - ``test=pileup``, ``test=workload`` (raster order), ``test=order``
+     - ``test=pileup`` (one position, six triangles), ``test=workload``, ``test=order`` (raster
+       order), the bench fault with a room count one low
+     - Passes (base and ECO), 4.00 pixels per clock in every judged phase. The room-count fault
+       fails ``test=pileup`` as it must.
    * - The pipeline count left out the macro's sampling cycle. An entry freed when its bank inputs
        were loaded, before the macro wrote it, so a reader steered to it merged the old map.
      - serious
@@ -32,78 +47,105 @@ that exercises the case.
        has captured its write.
      - ``test=pileup``, ``test=order``, assertion that every beat leaves within 11 cycles
        of acceptance
+     - Passes (base and ECO). The longest judged latency is 11 cycles.
    * - A quad held after a color miss kept the tile match from IN, so its plane still missed after
        the fill and the block refilled entry after entry from the first miss after reset.
      - serious
      - Each refill recomputes the held quad's match from the live tags. The victim is never an
        entry that the held quad uses.
      - ``test=reset``, ``test=miss`` (full color tag array, dirty victims)
+     - Passes (base and ECO).
    * - Two younger quads on one shared edge had merged before a color miss cancelled them. The
        first, replayed against the second's map, read a stale plane and sent a false fragment.
      - serious
      - A color miss cancels every younger quad before its write-back, so replay starts from the
        maps as they were before the miss.
      - ``test=replay``
+     - Passes (base and ECO).
    * - IN formed base + 9(ty x pitch + tx) and compared 28 bits with 128 tags, about 720 ps of
        logic at SS against about 740 ps available.
      - serious
      - Tags hold tile coordinates. The block address is formed only for a miss or write-back, and
        a change of base, pitch, samples or swizzle flushes first.
      - placed timing of IN at SS, ``test=config``
+     - ``test=config`` passes (base and ECO). Timing was not run again. The placement of the
+       frozen RTL meets setup at SS by +0.1 ps over the whole block (runs table), and sign-off on
+       the fifth build's route gives +5.4 ps (run record "Setup closure on the routed database").
+       The sixth build from a clean checkout ends at -2.7 ps over the whole block after its routed
+       rounds (run record "Sixth build from a clean checkout").
    * - At 1 sample, a row with only its even pixel covered beside a drawn pixel found no free
        plane below the sample count and took the read-modify-write path.
      - serious
      - The new plane ranges over planes 0 to 7 at every count. Only 8 samples can need the
        read-modify-write path.
      - ``test=edge``, ``test=read_modify_write``
+     - Passes (base and ECO). The 1x and 4x edge phases run at 4.00 pixels per clock.
    * - In the ECO revision, drop flags applied at the drain belonged to a later quad, and a select
        by buffer slot pointed at a slot that a dropped write never filled.
      - serious
      - The ECO flip-flops gate the enqueue of an unchanged row. Forwarding is chosen by word
        address, never by slot.
-     - ``test=pileup`` and ``test=vectors`` on the ECO revision
+     - every bench test on the ECO revision (``test=pileup`` and ``test=vectors`` among them),
+       bank-write check of both revisions
+     - Passes (ECO, all twelve bench tests). The bank-write check passes on both revisions, and
+       fails as it must when the base revision is judged as the ECO revision.
    * - Tag valid bits and configuration registers sat behind gates enabled only by a write, so
        reset never reached them and a start from all ones wrote back garbage.
      - serious
      - Every gate enable includes the synchronized reset, and the flush for the tag arrays.
-     - four-state reset simulation, ``test=reset``
+     - four-state reset simulation, ``test=reset``, ``test=reset`` from all ones
+       (``+verilator+rand+reset+1``), gate-level bench runs
+     - Four-state passes (base and ECO), and fails as it must with reset held off (``+no_reset``).
+       ``test=reset`` passes (base and ECO), from all ones as well. Gate-level runs were not run
+       again. They pass on the base revision in the run record "Sign-off run on the
+       threshold-voltage repair", and the ECO revision has none yet.
    * - 16 chains of at most 800 flip-flops hold 12,800 against about 12,100 estimated.
      - minor
      - Balanced chains with their length taken from the synthesized flip-flop count.
      - scan shift simulation
+     - Not run again. It passes on the fifth build's final database with 16 chains and 13,774
+       flip-flops (run record "Sign-off run on the threshold-voltage repair"). The ECO revision
+       has no routed database yet, so its scan shift simulation has not run (run record
+       "Functional ECO: dropping unchanged index-map writes", section "Open").
    * - Refinement, no fault. A color miss found in LA had to stop the next quad's write-back
        enqueue in the same cycle.
      - none
      - The miss is found at the end of FL, where the fragment list is complete and before any
        enqueue. Cancelled quads hold only reservations, and quads in the LA queue passed the check.
      - ``test=replay``, ``test=miss``, ``test=vectors``
+     - Passes (base and ECO).
    * - Later, in the testbench. With two drains a cycle the buffer took exactly the two entries
        that each quad adds, so any cycle without a drain was lost for good, and strips of 4x edge
        quads held the allocator for room.
      - serious
      - One drain a cycle for every index-map bank that MA does not read.
      - ``test=edge``, ``test=order``
+     - Passes (base and ECO).
    * - Later, in the testbench. A column of quads walked top to bottom read and wrote the same two
        index-map banks at new words in every cycle and ran at 2.1 pixels per clock.
      - serious
      - Index-map banks are hashed by row, pair ^ row[2:1], so columns spread over the four bank
        pairs as rows do.
      - ``test=order`` (column phase)
+     - Passes (base and ECO), 4.00 pixels per clock in the column phase.
    * - Later, in the model check. A drain and an enqueue that merges into the same pending entry
        at one edge lost the merged write.
      - serious
      - An entry that the quad in FL is about to merge into does not drain in that cycle.
      - index-map pipeline model, ``test=pileup``
+     - The model finds no error (base setting). ``test=pileup`` passes (base and ECO).
    * - Later, in the model check. In the ECO revision a quad three behind an unchanged row
        selected the buffer at MA, and no entry existed at MR.
      - serious
      - MA matches the quad in FL only on the rows that it will enqueue.
      - ECO pipeline model, ``test=pileup`` on the ECO revision
+     - The model finds no error (ECO setting). ``test=pileup`` passes (base and ECO).
    * - Later, in the model check. A replayed quad passed MA while older quads were still
        draining after a color miss, and met the held quad in FL.
      - serious
      - MA stays stalled from the cancelling edge until the held quad moves on.
      - color-miss replay model, ``test=replay``
+     - The model finds no error. ``test=replay`` passes (base and ECO).
    * - Later, in a second review. A quad in MA takes a pending entry's map and skips its bank
        read. Had the entry drained in that cycle, it could be refilled before the quad merged in
        MR.
@@ -111,11 +153,13 @@ that exercises the case.
      - Already handled. The entry does not drain while a row of the quad in MA uses its word, and
        that row's bank is kept from draining.
      - ``test=pileup`` (case 1) on both revisions
+     - Passes (base and ECO).
    * - Later, in a second review. In the ECO revision a full cover that changes nothing is not
        enqueued, and a partial cover of the same word three quads later meets it in FL.
      - none
      - Already handled by the rule from the ECO model check. That quad reads the bank.
      - ``test=pileup`` (case 2) on both revisions
+     - Passes (base and ECO).
    * - Later, in a second review. Eight one-row quads write eight words of index-map bank 0 back
        to back, so nothing drains, and then a quad misses a full index-map tag array or a flush
        packet arrives. A write-back started then would miss the newest maps.
@@ -124,8 +168,11 @@ that exercises the case.
      - ``test=pileup`` (case 3, eviction and flush) on both revisions. The test does not
        fail when only the empty-buffer term is removed, because the buffer drains while the
        missing quad waits in MA; it fails when the lanes' idle term is removed as well.
+     - Passes (base and ECO). The two faults on the empty-buffer and idle terms were not run
+       again.
    * - Later, in a second review. Two quads back to back cover different samples of one pixel and
        no later quad reads the bank, so the first entry could drain as the second merges into it.
      - none
      - Already handled by the rule from the index-map model check.
      - ``test=pileup`` (case 4) on both revisions
+     - Passes (base and ECO).
