@@ -181,3 +181,11 @@ cells-fault: $(BUILD)/6_final.odb
 	TARGET_DB=$(BUILD)/cells_bad.odb $(OPENROAD) -exit -no_init tests/targets/check_cells.tcl > $(BUILD)/logs/cells_fault.log; test $$? -eq 1
 	grep -q "^FAIL SLVT share" $(BUILD)/logs/cells_fault.log
 	grep -q "^FAIL hold buffers" $(BUILD)/logs/cells_fault.log
+
+# clock gates whose enable starts at an input port, on a stage's database
+GATES_ODB ?= 6_final.odb
+GATES_SPEF ?= 6_final.spef
+.PHONY: port-gates
+port-gates: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	GATES_ODB=$(GATES_ODB) GATES_SPEF=$(GATES_SPEF) BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) ORFS_VARS=$(ORFS_VARS) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/port_gates.tcl
