@@ -132,6 +132,30 @@ placement of the flag meets it. Beside fl_planes the paths out of the new
 flops pass (+1.0 and +34.5 ps, against -109.8 ps from the room), and the paths
 into them lost another 20 to 40 ps on the longer wire back from the room.
 
+Why the flag misses
+-------------------
+
+The flag needs the new plane, and the plane is the end of the allocator
+loop: it is found from the planes that the uncovered samples of the read or
+forwarded map still hold, and the base captures it in fl_planes with no
+margin. Any logic after it misses by its own delay plus the wire to the
+flag's cells. The two ends of fl_changed cannot trade slack either. Its
+output goes to fl_enqueue, and fl_enqueue selects the forwarding source of
+the quad in MA (match_fl, then from_buffer), which is the start of the same
+loop: with the flops beside fl_planes that path has +1.0 ps. A later clock
+leaf for the flops would take from the output what it gives the input, and
+the latest leaf in reach (the write-back buffer's forward slots, about
+150 ps after FL's) would still leave the input about 100 ps short.
+
+Closing it at 1.1 GHz needs the compare out of the loop's cycle, and that
+takes more than the two flops of the change: the old pointers of both rows
+registered for a compare in FL (128 flops, and the compare then lies on
+FL's own path into the forwarding match), or a changed flag in each
+write-back entry with the bank write dropped at the drain. Neither has been
+timed. Each is an architecture change, which needs its own design review
+and a run of the pipeline model before its RTL, so the ECO revision stays a
+listed miss.
+
 Open
 ----
 

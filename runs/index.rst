@@ -307,6 +307,33 @@ the row says otherwise.
      - 0
      -
      -
+   * - Same, detailed route and threshold-voltage stage
+     - 932298b (to detailed routing), e541355 (routed rounds)
+     - detailed routing, converged in iteration 5; threshold-voltage stage; final stage
+     - -2.7 (flow; -61.6 after detailed routing)
+     - -0.003
+     - +2.9 at FF (flow)
+     - 0
+     - 35,681 / 6,283 / 5,302 / 212 / 32 / 0 markers after iterations 0 to 5
+     -
+   * - Seventh build, clean checkout of cf68c90, ``make signoff THREADS=12``
+     - cf68c90
+     - clock tree; stopped during routing when the machine was shut down
+     - -25.9 at the tree, as in the sixth build
+     -
+     -
+     -
+     -
+     -
+   * - CI script on a clean clone (``make ci THREADS=3``)
+     - cf68c90
+     - 11 steps passed, 0 failed, 1,340 s
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records:
 
