@@ -79,6 +79,16 @@ step had no answer after 12 minutes and was stopped. Without the distinct-word
 assertion the induction failed at once on a state in which all pending entries
 held one word and none could drain.
 
+Both mutant tasks were then run side by side with a two-hour limit
+(``EQUIV_SECONDS=7200 tests/equiv/run.sh mutant room_limit``, and the same
+for packet_ready, one core each, from the tree of f26886f). Both reached the
+limit without a verdict, room_limit at frame 6 of abc pdr:
+
+.. code-block:: text
+
+   SBY 14:45:23 [../../build/equiv/room_limit_mutant] engine_0: 6 : 0 5 4 1033 1030 5493 68529 ~10971 ...
+   EQUIV FAIL: room_limit mutant not proved (exit 124), see build/equiv/room_limit_mutant.log
+
 The bench also gained a directed case at the room limit, "write-back buffer
 at its room limit", in the pileup run. Thirteen quads in bank pair 3, each
 changing its map so that both revisions enqueue the same rows, leave entries
@@ -133,6 +143,13 @@ abc pdr was stopped after 47 minutes at frame 11. With the tag compares, the
 victim's tag bits and the color check also free,
 ``EQUIV_SECONDS=2400 tests/equiv/run.sh mutant packet_ready`` had no verdict
 after 22 minutes (frame 13) and was stopped.
+The two-hour run (see the room count above) also ended without a
+verdict, at frame 13:
+
+.. code-block:: text
+
+   SBY 14:51:32 [../../build/equiv/packet_ready_mutant] engine_0: 13 : 0 93 91 95 16 28 37 68 106 124 133 9101 14304 28494 ~500 ...
+   EQUIV FAIL: packet_ready mutant not proved (exit 124), see build/equiv/packet_ready_mutant.log
 
 Eviction reads that write (13)
 ------------------------------
