@@ -60,7 +60,7 @@ $(ECO)/patch.tcl: $(ECO)/stamps/patch
 
 ECO_STAGE = mkdir -p $(ECO)/logs $(ECO)/reports && \
 	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) ORFS_VARS=$(ORFS_VARS) BUILD=$(ECO) ECO_BASE=$(BUILD) ECO_THREADS=$(THREADS) \
-	ECO_PATCH=$(ECO)/patch.tcl QT_QPA_PLATFORM=offscreen \
+	ECO_PATCH=$(ECO)/patch.tcl QT_QPA_PLATFORM=offscreen $(2) \
 	/usr/bin/time -f "$(1): %e s, %M KB" -o $(ECO)/logs/$(1).time \
 	$(OPENROAD) -exit -no_init -threads $(THREADS) -log $(ECO)/logs/$(1).log flow/$(1).tcl
 
@@ -76,9 +76,10 @@ $(ECO)/scan_chains.txt: $(ECO)/5_eco_function.odb
 $(ECO)/stamps/final: $(ECO)/5_eco_function.odb FORCE
 	$(call stamp,$< flow/final.tcl $(COMMON),)
 
-$(ECO)/6_final.odb: export FINAL_INPUT = 5_eco_function
+# The input goes to the command alone: a target-specific variable would
+# also reach the base's final stage, a prerequisite, and rebuild it.
 $(ECO)/6_final.odb: $(ECO)/stamps/final
-	$(call ECO_STAGE,final)
+	$(call ECO_STAGE,final,FINAL_INPUT=5_eco_function)
 
 eco-rtl: $(ECO)/rtl/applied
 eco-synth: $(ECO)/1_synth.v
