@@ -132,6 +132,32 @@ placement of the flag meets it. Beside fl_planes the paths out of the new
 flops pass (+1.0 and +34.5 ps, against -109.8 ps from the room), and the paths
 into them lost another 20 to 40 ps on the longer wire back from the room.
 
+On the eighth build
+-------------------
+
+The stage ran again on the eighth build's final database (ed4056d, six
+threads, the base's parasitics from its own extraction of that database):
+
+.. code-block:: text
+
+   patch: 283 gates and 2 registers added, 12 base pins rewired, 0 cells swept
+   room at 65.3 111.7 um: 212 new cells
+   room at 65.3 43.1 um: 69 new cells
+   new paths, estimated after legalisation: WC setup -240.4, WC hold 44.7, BC setup 126.8, BC hold 16.4 ps
+
+With routing left on, the router's first iteration again looked like a
+whole-block route, and the run was stopped:
+
+.. code-block:: text
+
+   Completing 30% with 9180 violations.
+   elapsed time = 00:09:48, memory = 14808.66 (MB).
+
+The base's sizing round, which uses the same routing procedure, had 274
+markers at the end of its first iteration after routing 53 nets again, so the
+procedure itself keeps the other wires. Which nets the ECO takes the wires
+off was not counted; that is the next step.
+
 Why the flag misses
 -------------------
 

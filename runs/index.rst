@@ -325,6 +325,33 @@ the row says otherwise.
      -
      -
      -
+   * - Eighth build, clean checkout of f26886f, ``make signoff THREADS=12``
+     - f26886f
+     - final database and GDS after the sizing round; whole sign-off run fails slack alone
+     - -33.5 (sign-off; flow +5.7 estimated before routing, -2.7 after the threshold-voltage stage)
+     - -0.647
+     - +2.9 at FF (sign-off)
+     - 0
+     - 35,681 / 6,283 / 5,302 / 212 / 32 / 0 markers after iterations 0 to 5; sizing round 286 / 5 / 2 / 0
+     - 12,656
+   * - Functional ECO on the eighth build's final database
+     - ed4056d
+     - placement of the change; routing stopped at 30% of iteration 0 (whole-block behaviour)
+     - -240.4 on the new paths (flow estimate)
+     -
+     - +16.4 at FF on the new paths
+     -
+     - 9,180 markers at 30% of iteration 0
+     -
+   * - Mutant proofs of survivors 99 and 107, two hours each
+     - f26886f
+     - no verdict (abc pdr at frames 13 and 6)
+     -
+     -
+     -
+     -
+     -
+     -
    * - CI script on a clean clone (``make ci THREADS=3``)
      - cf68c90
      - 11 steps passed, 0 failed, 1,340 s
@@ -354,3 +381,5 @@ The records:
 * Functional ECO: dropping unchanged index-map writes
 * Mutant survivors of the frozen RTL
 * Sixth build from a clean checkout
+* Clock gates behind input ports
+* Eighth build: one make signoff from a clean checkout

@@ -19,15 +19,18 @@ their pin channels).
 
 ## Status
 
-**Base revision: not signed off.** The best whole sign-off run, on the fifth
-build's route with the routed repair rounds of 19545c7, passes every timing
-item (setup +5.4 ps at SS, hold +0.4 ps at FF), DRC, LVS, IR drop and the
-rest; what it failed was a pending row under which nothing failed any more
-(removed) and the record check, which needs a run with `--record`. No
-clean-checkout `make signoff` has completed yet: the sixth build ran to
-the final stage in steps, and the seventh stopped during routing when its
-machine was shut down. Run records "Setup closure on the routed database" and
-"Sixth build from a clean checkout".
+**Base revision: not signed off.** One `make signoff` from a clean
+checkout (eighth build, f26886f, 4 h 40 min to the final database at 12
+threads) ends in SIGNOFF FAIL with slack the only failing check: setup at
+SS misses by 33.5 ps at 48 endpoints in the allocator loop, because the
+sizing round on the routed database judged the nets it routed again by
+placement estimates. Hold (+2.9 ps at FF), DRC, LVS, clocks, IR drop,
+equivalence and the rest pass there, and the scan shift of every chain
+passes. The best timing so far is the fifth build's route with the routed
+repair rounds of 19545c7, on which every timing item passes at sign-off
+(setup +5.4 ps at SS, hold +0.4 ps at FF). Run records "Eighth build: one
+make signoff from a clean checkout" and "Setup closure on the routed
+database".
 
 **ECO revision: not signed off.** The functional ECO (drop index-map bank
 writes whose map did not change) is patched, synthesized and placed on the
@@ -36,19 +39,22 @@ setup at SS by about 250 ps in the flow's estimate: it needs the new plane,
 which the base captures at the end of the allocator loop with no margin,
 and its output drives the forwarding match at the start of the same loop.
 Closing it needs an architecture change beyond the ECO's two flops (run
-record "Functional ECO: dropping unchanged index-map writes"). No ECO
-sign-off run, no ECO views and no release yet.
+record "Functional ECO: dropping unchanged index-map writes"). Its
+incremental routing on the eighth build behaved like a whole-block route and
+was stopped. No ECO sign-off run, no ECO views and no release yet.
 
 ## Targets and results
 
 Base revision: the frozen RTL (commit 4070049). Sign-off figures are from
 `signoff run signoff/fpa.toml` on the fifth build (flow of 8562780 to
-detailed routing, routed rounds of 19545c7); runs/index.rst lists every run.
+detailed routing, routed rounds of 19545c7), the best run so far, with the
+eighth build's figure beside it where it differs; runs/index.rst lists every
+run.
 
 | Target | Limit | Base revision | Run |
 |---|---|---|---|
-| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.4, +121.4, +174.2 ps | sign-off, fifth build, 19545c7 |
-| Hold at SS, TT, FF | slack >= 0 | +13.3, +5.4, +0.4 ps | sign-off, fifth build, 19545c7 |
+| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.4, +121.4, +174.2 ps; eighth build -33.5 ps at SS | sign-off, fifth build, 19545c7; eighth build, f26886f |
+| Hold at SS, TT, FF | slack >= 0 | +13.3, +5.4, +0.4 ps; eighth build +2.9 ps at FF | sign-off, fifth build, 19545c7; eighth build, f26886f |
 | Port skew at port registers | 5% of the period (45.5 ps) | 34.2 ps | sign-off, fifth build, 19545c7 |
 | Clock-pin slew at TT | 60 ps | 54.1 ps | sign-off, fifth build, 19545c7 |
 | Static IR drop | 3% per rail | VDD 1.52%, VSS 1.15% | sign-off, fifth build, 19545c7 |
@@ -85,13 +91,17 @@ Closed:
   with the bench faults.
 
 Open, in signoff/pending and the run records:
-- A clean-checkout `make signoff` to SIGNOFF PASS with `--record`, and the
-  stage times of that run.
+- Setup at SS on the clean-checkout build (-33.5 ps), and with it
+  SIGNOFF PASS and the record (`runs/signoff.csv`). The sizing round has to
+  time its routed result; the fill clock gate's hold buffer, which only a
+  neighbouring register needs, costs that path 40.8 ps (run record "Clock
+  gates behind input ports").
 - The ECO revision: setup into its change flag, routing, sign-off, views and
   its power figures.
 - Release 1.0.
 - Mutant survivors 99 and 107: equivalent by argument, their proofs
-  undecided (run record "Mutant survivors of the frozen RTL").
+  undecided after two hours each (run record "Mutant survivors of the frozen
+  RTL").
 
 ## Use
 
