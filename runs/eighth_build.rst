@@ -127,6 +127,27 @@ as they are. Neither has been run. The threshold-voltage stage's database
 (``ROUTED_REPAIR=vt``) would be expected to read about -2.7 ps at sign-off;
 that was not run either.
 
+Own checks and views
+--------------------
+
+.. code-block:: text
+
+   === scan_shift: passed, 221 s
+   === scan_shift_fault: passed, 110 s
+   === clocks: passed, 361 s
+   === views: passed, 949 s
+   failed: eco_function signoff_fpa signoff_fpa_eco eco_four_state eco_scan_shift eco_cells eco_clocks eco_utilization eco_macros eco_macros_fault views_eco
+   14 passed, 11 failed
+   make signoff exit 2 after 22301 s
+
+Every own check of the base passes with its fault (four-state reset, scan
+shift through every chain, floorplan targets, cells, clocks at the port
+registers, utilization), and the base's views were written. Every step of
+the ECO failed, since there is no ECO database. The whole command took
+6 h 12 min: 4 h 40 min to the final database, 57 min for the base's
+sign-off (drc alone 55 min of it), and 35 min for the own checks and views,
+run one after another.
+
 The ECO stage
 -------------
 
