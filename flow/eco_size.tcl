@@ -16,6 +16,38 @@ set before [report_corners "after the threshold-voltage stage"]
 eco_snapshot
 set hold_before [llength [lsearch -all [dict keys $::eco_cells] hold*]]
 
+# cells on long nets keep their size
+# A net that the round touches loses its wires and is routed again, and the
+# round can only judge it by a placement estimate. On the eighth build a
+# 19-pin net of about 70 um came back 31.6 ps slower to its far load, so no
+# cell on a net longer than LONG_NET_UM (half perimeter) is resized or has
+# its pins swapped.
+set long_net_um $::env(LONG_NET_UM)
+set kept {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] < 2} continue
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$half_perimeter > $long_net_um} {
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+      }
+    }
+  }
+}
+puts "cells on nets longer than $long_net_um um kept: [llength $kept]"
+
 # setup by sizing
 repair_timing -setup -setup_margin $setup_target -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning -skip_last_gasp -verbose
@@ -24,10 +56,26 @@ set sized [report_corners "after sizing"]
 # hold to its margin
 repair_timing -hold -hold_margin $hold_target -verbose
 set repaired [report_corners "after hold repair"]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 set hold_added [expr {[llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] hold*]] - $hold_before}]
 
 set routed [eco_route eco_size]
 set after [report_corners "after routing the changed nets (estimated on those nets)"]
+
+write_stage 5_6_eco_size.odb
+
+# the routed result with its own extraction
+# Extraction drops the router's patches from the database in memory, so it
+# runs only once the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD)/5_6_eco_size.spef
+foreach corner {WC BC} {
+  read_spef -corner $corner $::env(BUILD)/5_6_eco_size.spef
+}
+set extracted [report_corners "after routing, extracted"]
 
 set summary [open $reports/eco_size.txt w]
 puts $summary $before
@@ -35,7 +83,8 @@ puts $summary $sized
 puts $summary "$repaired, hold buffers added: $hold_added"
 puts $summary $routed
 puts $summary $after
+puts $summary $extracted
 close $summary
 puts [read [open $reports/eco_size.txt]]
 
-write_stage 5_6_eco_size.odb
+

@@ -76,20 +76,23 @@ $(BUILD)/stamps/eco_vt: $(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_detail_route.
 $(BUILD)/5_5_eco_vt.odb: $(BUILD)/stamps/eco_vt
 	$(call STAGE,eco_vt)
 
-# sizing and hold round after the swaps; only its changed nets are routed again
+# sizing and hold round after the swaps; only its changed nets are routed
+# again, and none longer than LONG_NET_UM (half perimeter, um)
+export LONG_NET_UM ?= 30
 $(BUILD)/stamps/eco_size: $(BUILD)/5_5_eco_vt.odb $(BUILD)/5_2_detail_route.spef FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco_size.tcl flow/eco_common.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_TARGET) $(HOLD_TARGET))
+	$(call stamp,$(filter-out FORCE,$^) flow/eco_size.tcl flow/eco_common.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_TARGET) $(HOLD_TARGET) $(LONG_NET_UM))
 
 $(BUILD)/5_6_eco_size.odb: $(BUILD)/stamps/eco_size
 	$(call STAGE,eco_size)
 
-# The final stage's input. ROUTED_REPAIR = size (the default) takes it from
-# the sizing round after the threshold-voltage swaps, which changes nothing
-# and runs no router where the swaps met the targets; vt straight from the
-# swaps; 1 from the two repair rounds that move cells and route again (port
-# registers, then setup and hold), whose routing has not converged on a
-# routed build; 0 straight from detailed routing.
-export ROUTED_REPAIR ?= size
+# The final stage's input. ROUTED_REPAIR = vt (the default) takes it straight
+# from the threshold-voltage swaps, whose wires are the router's own; size
+# from the sizing round after them, which routes its changed nets again and
+# read 0.7 to 30.8 ps worse than the swaps' database once extracted on the
+# eighth build; 1 from the two repair rounds that move cells and route again
+# (port registers, then setup and hold), whose routing has not converged on
+# a routed build; 0 straight from detailed routing.
+export ROUTED_REPAIR ?= vt
 export FINAL_INPUT := $(if $(filter 0,$(ROUTED_REPAIR)),5_2_detail_route,$(if $(filter vt,$(ROUTED_REPAIR)),5_5_eco_vt,$(if $(filter size,$(ROUTED_REPAIR)),5_6_eco_size,5_4_eco)))
 
 $(BUILD)/stamps/final: $(BUILD)/$(FINAL_INPUT).odb FORCE

@@ -121,11 +121,31 @@ changes with placement estimates on every net that it routed again, and
 never timed the routed result. The sign-off record (``runs/signoff.csv``)
 of this run stays in the clone, since it does not sign the design off.
 
-The round needs to extract and time its routed result and repair again
-from there, or to leave long multi-pin nets unrouted by keeping their cells
-as they are. Neither has been run. The threshold-voltage stage's database
-(``ROUTED_REPAIR=vt``) would be expected to read about -2.7 ps at sign-off;
-that was not run either.
+Sizing round with long nets kept (trial)
+----------------------------------------
+
+The round was run again on the same threshold-voltage database, outside
+make, with every cell on a net longer than 30 um (half perimeter of its
+cells) kept as it is, and with its routed result written, extracted and
+timed in the same session:
+
+.. code-block:: text
+
+   cells on nets longer than 30 um kept: 43191
+   [INFO RSZ-0051] Resized 6 instances: 3 up, 0 up match, 0 down, 3 VT
+   [INFO RSZ-0043] Swapped pins on 20 instances.
+   after sizing, WC setup WNS 5.7 TNS 0, ...
+   6 cells added, resized or moved, 59 nets routed again; router violations: 0, antenna violations: 0
+   after routing, extracted, WC setup WNS -3.4 TNS -3, WC hold WNS 10.6 TNS 0, BC setup WNS 174.4 TNS 0, BC hold WNS 2.9 TNS 0
+
+The long net's loss is gone (-33.5 to -3.4 ps), but the routed result is
+still 0.7 ps worse than the threshold-voltage database it started from
+(-2.7 ps): on the short nets too, the placement estimate is off by more than
+the round gains. It took 3,295 s at 12 threads, most of it in the router's
+passes over the whole block. The final stage therefore takes the
+threshold-voltage database by default again (``ROUTED_REPAIR=vt``), and
+the sizing round keeps the long-net rule (``LONG_NET_UM``, 30 um) and the
+timing of its extracted result for the next attempt.
 
 Own checks and views
 --------------------

@@ -334,6 +334,15 @@ the row says otherwise.
      - 0
      - 35,681 / 6,283 / 5,302 / 212 / 32 / 0 markers after iterations 0 to 5; sizing round 286 / 5 / 2 / 0
      - 12,656
+   * - Eighth build's threshold-voltage database, sizing round with nets over 30 um kept (trial)
+     - f26886f with the sizing round of this record
+     - sizing round, routed and extracted in the stage
+     - -3.4 (flow, extracted; +5.7 estimated before routing)
+     - -0.003
+     - +2.9 at FF (flow)
+     -
+     - 108 markers after iteration 0, 0 at the end
+     -
    * - Functional ECO on the eighth build's final database
      - ed4056d
      - placement of the change; routing stopped at 30% of iteration 0 (whole-block behaviour)

@@ -92,8 +92,11 @@ Closed:
 
 Open, in signoff/pending and the run records:
 - Setup at SS on the clean-checkout build (-33.5 ps), and with it
-  SIGNOFF PASS and the record (`runs/signoff.csv`). The sizing round has to
-  time its routed result; the fill clock gate's hold buffer, which only a
+  SIGNOFF PASS and the record (`runs/signoff.csv`). The threshold-voltage
+  stage's database of that build reads -2.7 ps in the flow, and the sizing
+  round, run again with long nets kept, -3.4 ps once routed and extracted,
+  so the final stage now takes the threshold-voltage database
+  (`ROUTED_REPAIR=vt`). The fill clock gate's hold buffer, which only a
   neighbouring register needs, costs that path 40.8 ps (run record "Clock
   gates behind input ports").
 - The ECO revision: setup into its change flag, routing, sign-off, views and
@@ -114,9 +117,9 @@ the model check.
 |---|---|
 | `make ci` | The test command: model tests, four-state reset check and its fault, `signoff run --only lock,design,bench,mutants,coverage`, the bank-write check and the bench faults, the ECO patch fault, and beside them the flow through placement, `signoff run --early` and the floorplan and scan target check with its fault |
 | `make signoff` | Both revisions: the flow to GDS, the ECO stage, `signoff run` on both configurations, every own check with its fault, and the views (tests/signoff.sh); hours |
-| `make final` | The flow to the final database, netlist, DEF and GDS: synthesis, floorplan, grid, scan, placement, clock tree, global and detailed routing, the threshold-voltage stage and the sizing round on the routed database, fill |
+| `make final` | The flow to the final database, netlist, DEF and GDS: synthesis, floorplan, grid, scan, placement, clock tree, global and detailed routing, the threshold-voltage stage on the routed database, fill |
 | `make route`, `make eco-vt`, `make eco-size` | The flow to the routed database; the threshold-voltage stage (`SETUP_TARGET`, `HOLD_TARGET` in ps); the sizing round after it |
-| `make final ROUTED_REPAIR=0`, `=vt`, `=1` | The final stage straight from detailed routing, from the threshold-voltage stage, or through the older repair rounds that move cells (default `size`) |
+| `make final ROUTED_REPAIR=0`, `=size`, `=1` | The final stage straight from detailed routing, through the sizing round (`LONG_NET_UM`), or through the older repair rounds that move cells (default `vt`, the threshold-voltage stage) |
 | `make eco-function` | The functional ECO on the base's final database (`ECO_ROUTE=0` stops after placement) |
 | `make views`, `make views-eco` | Hand-off views of either revision in build/*/views/ |
 | `make port-gates` | Clock gates whose enable starts at an input port, with their clock offset from the mean, setup at SS and hold at FF (`GATES_ODB`, `GATES_SPEF`) |
