@@ -147,6 +147,17 @@ threshold-voltage database by default again (``ROUTED_REPAIR=vt``), and
 the sizing round keeps the long-net rule (``LONG_NET_UM``, 30 um) and the
 timing of its extracted result for the next attempt.
 
+The final stage was then run on the threshold-voltage database outside
+make, and ``signoff run signoff/fpa.toml --only slack -j 12`` on it:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002724 ns (at least 0), writeback_buffer.forward_slot0[7]$_DFF_P_/QN to allocator.fl_access[5]$_DFF_P_/D; 1 of 28905 endpoints miss, by 0.002724 ns in all
+   figures: period_ns=0.909 setup_slack_ns=-0.002724 hold_slack_ns=0.002884
+
+Sign-off reads the flow's -2.7 ps at one endpoint and +2.9 ps of hold at
+FF, which is the best result on this route.
+
 Own checks and views
 --------------------
 

@@ -93,7 +93,8 @@ Closed:
 Open, in signoff/pending and the run records:
 - Setup at SS on the clean-checkout build (-33.5 ps), and with it
   SIGNOFF PASS and the record (`runs/signoff.csv`). The threshold-voltage
-  stage's database of that build reads -2.7 ps in the flow, and the sizing
+  stage's database of that build reads -2.7 ps at one endpoint at sign-off
+  (slack check alone), and the sizing
   round, run again with long nets kept, -3.4 ps once routed and extracted,
   so the final stage now takes the threshold-voltage database
   (`ROUTED_REPAIR=vt`). The fill clock gate's hold buffer, which only a
