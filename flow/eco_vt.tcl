@@ -5,8 +5,8 @@
 # their extracted parasitics stay as they are, and no router runs. Setup is
 # repaired to SETUP_TARGET at SS and hold to HOLD_TARGET at FF, in four
 # rounds: the cells of each path under the setup target go to SLVT; then
-# the clock leaf above a still failing path's capturing register goes one Vt
-# slower or the one above its launching register one Vt faster; then the
+# a buffer on a still failing path's capturing clock goes one Vt slower or
+# one on its launching clock one Vt faster; then the
 # cells of each path under the hold target go one Vt slower; last, the
 # driver of every pin over its slew limit goes to SLVT. Each swap is kept
 # only if hold keeps its guard and setup does not get worse.
@@ -139,14 +139,22 @@ for {set round 0} {$round < $rounds} {incr round} {
   if {!$changed} break
 }
 
-# useful skew on the clock leaves
+# useful skew on the clock paths
 # A failing path whose cells are all SLVT already can still gain from its
-# clock: the leaf buffer above the capturing register goes one Vt slower,
-# or the one above the launching register one Vt faster, and then the
-# buffer one level up, where it drives only such leaves. A swap is kept if
-# the endpoint gains, the worst and total setup slack at SS do not get
-# worse and hold keeps its guard. Leaves that clock a port register are
-# left alone, since the port budgets hold those registers near the mean.
+# clock. Every buffer on the capturing register's clock path that the
+# launching register's path does not share may go one Vt slower, and every
+# such buffer on the launching side one Vt faster; they are tried from the
+# registers up towards the root, capture and launch side by turns, and the
+# first that helps is kept. A swap is kept if the endpoint gains, the worst
+# and total setup slack at SS do not get worse and hold keeps its guard at
+# FF; each round takes one swap per failing endpoint. A buffer whose
+# subtree clocks a port register is left alone, since the port budgets hold
+# those registers near the mean. Only the buffer's master changes: the cells
+# of one function have the same outline and pins in every Vt flavour, so no
+# wire and no extracted value changes. On the eighth build the leaves alone
+# left the worst path at -2.7 ps, with 146 ps between the launching
+# register's clock (seven delay buffers and a 16-load branch on the register
+# tree) and the capturing one's (behind the free-list clock gate).
 proc clock_twin {inst step} {
   set name [[$inst getMaster] getName]
   if {![regexp {^(BUF\w+_ASAP7_75t_)(R|L|SL)$} $name -> base vt]} {
@@ -168,24 +176,6 @@ proc pin_named {name} {
   return $pin
 }
 
-# the buffer driving a register's clock pin, where every load it drives is
-# a scan flop; NULL otherwise
-proc leaf_driver {clock_pin_name} {
-  set pin [pin_named $clock_pin_name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    return NULL
-  }
-  set driver NULL
-  foreach candidate [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set driver [$candidate getInst]
-    } elseif {[$candidate isInputSignal] && ![string match SDF* [[[$candidate getInst] getMaster] getName]]} {
-      return NULL
-    }
-  }
-  return $driver
-}
-
 proc endpoint_slack {name} {
   set pin [pin_named $name]
   if {$pin eq "NULL" || $pin eq ""} {
@@ -200,68 +190,94 @@ foreach cell [concat [get_fanout -from [get_ports -filter "direction == input" {
     [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs timing]] {
   dict set port_registers [get_full_name $cell] 1
 }
-puts "port registers, whose leaves keep their buffers: [dict size $port_registers]"
-proc clocks_port_register {leaf} {
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [dict exists $::port_registers [string map {\\ {}} [[$iterm getInst] getName]]]} {
-      return 1
-    }
-  }
-  return 0
-}
+puts "port registers, whose clock buffers keep their masters: [dict size $port_registers]"
 
-# the buffer one level above a leaf, where every load it drives is a leaf
-# buffer whose loads are scan flops and none a port register; NULL otherwise
-proc trunk_driver {leaf} {
-  if {$leaf eq "NULL"} {
-    return NULL
+# 1 where a clock buffer's subtree (through buffers, inverters and clock
+# gates) reaches a port register
+set subtree_port {}
+proc clocks_port_register {inst} {
+  set name [$inst getName]
+  if {[dict exists $::subtree_port $name]} {
+    return [dict get $::subtree_port $name]
   }
-  set net [[$leaf findITerm A] getNet]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
-    }
-    if {![$iterm isInputSignal]} continue
-    set load [$iterm getInst]
-    if {![string match BUF* [[$load getMaster] getName]] || [clocks_port_register $load]} {
-      return NULL
-    }
-    foreach sink [[[$load findITerm Y] getNet] getITerms] {
-      if {[$sink isInputSignal] && ![string match SDF* [[[$sink getInst] getMaster] getName]]} {
-        return NULL
+  set found 0
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+    foreach iterm [[$out getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[dict exists $::port_registers [string map {\\ {}} [$load getName]]]} {
+        set found 1
+        break
+      }
+      if {[regexp {^(BUF|INV|ICG|CKINV)} [[$load getMaster] getName]] && [clocks_port_register $load]} {
+        set found 1
+        break
       }
     }
+    if {$found} break
   }
-  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-    return NULL
+  dict set ::subtree_port $name $found
+  return $found
+}
+
+# the clock buffers of a path's launching or capturing clock, from the
+# register up to the root
+proc clock_buffers {path} {
+  set insts {}
+  foreach pin [$path pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [string match BUF* [[$inst getMaster] getName]] && [lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
   }
-  return $driver
+  return [lreverse $insts]
+}
+
+# the candidates of an endpoint's worst path: capture side one Vt slower
+# and launch side one Vt faster, by turns from the registers up
+proc skew_candidates {path_end} {
+  set launch [clock_buffers [$path_end path]]
+  set capture {}
+  set target [$path_end target_clk_path]
+  if {$target ne "NULL" && $target ne ""} {
+    set capture [clock_buffers $target]
+  }
+  set candidates {}
+  set n [expr {max([llength $launch], [llength $capture])}]
+  for {set i 0} {$i < $n} {incr i} {
+    set inst [lindex $capture $i]
+    if {$inst ne "" && [lsearch -exact $launch $inst] < 0} {
+      lappend candidates [$inst getName] -1
+    }
+    set inst [lindex $launch $i]
+    if {$inst ne "" && [lsearch -exact $capture $inst] < 0} {
+      lappend candidates [$inst getName] 1
+    }
+  }
+  return $candidates
 }
 
 set skew_kept 0
 set skew_tried 0
+set skew_swaps {}
 for {set round 0} {$round < $rounds} {incr round} {
   set setup_now [worst WC max]
   if {$setup_now >= $setup_target} break
+  # names only: a swap retimes the design and leaves the path objects stale
   set ends [lmap path_end [find_timing_paths -path_delay max -scenes WC -group_path_count $path_limit \
     -endpoint_path_count 1 -slack_max $setup_target -sort_by_slack] {
-    list [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]]
+    list [get_full_name [get_property $path_end endpoint]] [skew_candidates $path_end]
   }]
   set changed 0
   foreach end $ends {
-    lassign $end end_name start_name
+    lassign $end end_name candidates
     if {![string match */* $end_name]} continue
-    set capture [leaf_driver [regsub {/[^/]+$} $end_name /CLK]]
-    set candidates [list $capture -1]
-    set launch NULL
-    if {[string match */CLK $start_name]} {
-      set launch [leaf_driver $start_name]
-      lappend candidates $launch 1
-    }
-    lappend candidates [trunk_driver $capture] -1 [trunk_driver $launch] 1
-    foreach {leaf step} $candidates {
+    foreach {leaf_name step} $candidates {
+      set leaf [$block findInst $leaf_name]
       if {$leaf eq "NULL" || [clocks_port_register $leaf]} continue
       set twin [clock_twin $leaf $step]
       if {$twin eq "NULL"} continue
@@ -277,11 +293,12 @@ for {set round 0} {$round < $rounds} {incr round} {
       }
       set setup_now [worst WC max]
       incr skew_kept
+      lappend skew_swaps "$leaf_name [$master getName] -> [$twin getName]"
       set changed 1
       break
     }
   }
-  report_corners "after clock round $round ($skew_kept leaf buffers swapped of $skew_tried tried)"
+  report_corners "after clock round $round ($skew_kept clock buffers swapped of $skew_tried tried)"
   if {!$changed} break
 }
 
@@ -418,7 +435,10 @@ foreach inst [$block getInsts] {
 set summary [open $reports/eco_vt.txt w]
 puts $summary $before
 puts $summary "setup: $kept paths kept, $undone undone, $swapped cells to SLVT; hold guard at FF [format %.1f $guard] ps"
-puts $summary "clock leaves: $skew_kept buffers swapped one Vt for useful skew, of $skew_tried tried"
+puts $summary "clock paths: $skew_kept buffers swapped one Vt for useful skew, of $skew_tried tried"
+foreach swap $skew_swaps {
+  puts $summary "  $swap"
+}
 puts $summary "hold: $hold_kept cells one Vt slower, of $hold_tried tried, for hold at FF of [format %.1f $hold_target] ps"
 puts $summary "slew: $slew_before pins over the limit at SS before, $slew_left after; $slew_swapped drivers to SLVT"
 puts $summary [format "SLVT: %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]

@@ -1,7 +1,9 @@
 #!/bin/bash
 # the whole sign-off of both revisions: the command on every check, then the project's own scripts
 # The base's sign-off runs while the ECO is built on the base's routed
-# database; the ECO's sign-off and the own checks follow. Each step's output
+# database and then the own checks and views of the base run, one make at a
+# time, since two makes at once could race on the same stamps; the ECO's
+# sign-off and its own checks follow. Each step's output
 # goes to build/signoff_logs/NAME.log. The ECO stage stops after placement
 # (ECO_ROUTE=0) until its new paths meet setup, so its database and every
 # step that reads it fail, as listed in signoff/pending.
@@ -45,29 +47,32 @@ signoff_all() {
   tail -n 1 "$logs/signoff_$config.log" | grep -q "^SIGNOFF PASS"
 }
 
-# base sign-off beside the ECO's build
+# base sign-off beside the ECO's build and the base's own checks
 base_jobs=$(( threads > 4 ? threads / 2 : 2 ))
+side=$(( threads - base_jobs > 4 ? threads - base_jobs : 4 ))
 start=$SECONDS
 signoff_all fpa full "$base_jobs" > "$logs/signoff_fpa.log" 2>&1 &
 base_pid=$!
-step eco_function make eco-function ECO_ROUTE="${ECO_ROUTE:-0}" THREADS=$(( threads - base_jobs > 4 ? threads - base_jobs : 4 ))
-wait "$base_pid"
-record signoff_fpa $? $((SECONDS - start))
-step signoff_fpa_eco signoff_all fpa_eco eco_full "$threads"
+step eco_function make eco-function ECO_ROUTE="${ECO_ROUTE:-0}" THREADS="$side"
 
 # own checks on the base
 step four_state tests/four_state/run.sh
 step four_state_fault bash -c '! tests/four_state/run.sh +no_reset'
-step scan_shift make scan-sim-final THREADS="$threads"
-step scan_shift_fault make scan-sim-fault THREADS="$threads"
-step targets make targets THREADS="$threads"
-step targets_fault make targets-fault THREADS="$threads"
-step cells make cells THREADS="$threads"
-step cells_fault make cells-fault THREADS="$threads"
-step clocks make clocks-final THREADS="$threads"
-step clocks_fault make clocks-fault THREADS="$threads"
-step utilization make utilization-final THREADS="$threads"
-step utilization_fault make utilization-fault THREADS="$threads"
+step scan_shift make scan-sim-final THREADS="$side"
+step scan_shift_fault make scan-sim-fault THREADS="$side"
+step targets make targets THREADS="$side"
+step targets_fault make targets-fault THREADS="$side"
+step cells make cells THREADS="$side"
+step cells_fault make cells-fault THREADS="$side"
+step clocks make clocks-final THREADS="$side"
+step clocks_fault make clocks-fault THREADS="$side"
+step utilization make utilization-final THREADS="$side"
+step utilization_fault make utilization-fault THREADS="$side"
+step views make views THREADS="$side"
+
+wait "$base_pid"
+record signoff_fpa $? $((SECONDS - start))
+step signoff_fpa_eco signoff_all fpa_eco eco_full "$threads"
 
 # own checks on the ECO
 step eco_patch_fault make eco-patch-fault
@@ -79,8 +84,7 @@ step eco_utilization env UTIL_DB="$eco/6_final.odb" openroad -exit -no_init test
 step eco_macros make macros-eco
 step eco_macros_fault make macros-eco-fault
 
-# hand-off views of both revisions
-step views make views THREADS="$threads"
+# hand-off views of the ECO
 step views_eco make views-eco THREADS="$threads"
 
 grep -h "^SIGNOFF" "$logs"/signoff_fpa*.log
