@@ -361,6 +361,15 @@ the row says otherwise.
      -
      -
      -
+   * - Eighth build's route, clock round over the whole clock path (trial)
+     - 288297e (threshold-voltage stage run outside make)
+     - final stage; sign-off slack, clocks and electrical
+     - +5.6 (sign-off)
+     - 0
+     - +2.9 at FF (sign-off)
+     -
+     - not run
+     -
    * - CI script on a clean clone (``make ci THREADS=3``)
      - cf68c90
      - 11 steps passed, 0 failed, 1,340 s
@@ -392,3 +401,4 @@ The records:
 * Sixth build from a clean checkout
 * Clock gates behind input ports
 * Eighth build: one make signoff from a clean checkout
+* Useful skew along the whole clock path
