@@ -158,6 +158,33 @@ markers at the end of its first iteration after routing 53 nets again, so the
 procedure itself keeps the other wires. Which nets the ECO takes the wires
 off was not counted; that is the next step.
 
+A probe on the placed ECO database (5_1_eco_placed.odb of that run) walked
+every routed net's wire shapes over the 285 new cells: 1,383 nets of the
+base cross them, with 518 second-metal shapes, 385 second-to-third vias and
+the rest on higher layers, and no first-metal shape or first-to-second via
+of another net. A trial of the stage (three threads, beside the ninth
+build's detailed routing) took the wires off the 382 nets with a
+second-metal shape or a second-to-third via over a new cell before the
+round's own routing, on the reasoning that the rooms were empty while the
+base was routed and the new cells reach their pins through that layer. The
+first iteration read exactly as before:
+
+.. code-block:: text
+
+   nets with second-metal wires over the new cells, routed again: 382
+   Completing 20% with 0 violations.
+   Completing 30% with 9180 violations.
+   Completing 40% with 9180 violations.
+
+So those wires are not the cause, and the change was not kept; the trial
+was stopped at 40% of the first iteration to give the cores back to the
+build. The markers all appear between 20% and 30% of the first iteration.
+The router takes its windows column by column across the block, and that
+share of the width (44 to 67 um) holds both rooms, which start at 65.3 um,
+in front of the index-map channel mouths where the macros' pin wires enter
+their channels; the marker report is written only when the router ends, so
+where the markers lie and what they are was not read.
+
 Why the flag misses
 -------------------
 
