@@ -370,6 +370,15 @@ the row says otherwise.
      -
      - not run
      -
+   * - Ninth build: one make signoff from a clean checkout, SIGNOFF PASS fpa
+     - 610b1ee, fast-forwarded to 288297e during global route
+     - sign-off of the base (27 passed); ECO stopped in its routing
+     - +5.6 (sign-off)
+     - 0
+     - +2.9 at FF (sign-off)
+     - 0
+     - 35,681 / 6,283 / 5,302 / 212 / 32 / 0 markers after iterations 0 to 5; sign-off DRC 0
+     - 12,656
    * - CI script on a clean clone (``make ci THREADS=3``)
      - cf68c90
      - 11 steps passed, 0 failed, 1,340 s
@@ -402,3 +411,4 @@ The records:
 * Clock gates behind input ports
 * Eighth build: one make signoff from a clean checkout
 * Useful skew along the whole clock path
+* Ninth build: one make signoff from a clean checkout

@@ -74,18 +74,32 @@ wait "$base_pid"
 record signoff_fpa $? $((SECONDS - start))
 step signoff_fpa_eco signoff_all fpa_eco eco_full "$threads"
 
+# A step that needs the ECO's final database fails at once without it: its
+# make target would build the ECO stage again, with routing on, since only
+# the eco_function step above passes ECO_ROUTE (seen in the ninth build).
+eco_step() {
+  local name="$1"
+  shift
+  if [ -f "$eco/6_final.odb" ]; then
+    step "$name" "$@"
+  else
+    echo "no ECO final database ($eco/6_final.odb): the ECO stage did not write one" > "$logs/$name.log"
+    record "$name" 1 0
+  fi
+}
+
 # own checks on the ECO
 step eco_patch_fault make eco-patch-fault
 step eco_four_state env FOUR_STATE_RTL="$eco/rtl" tests/four_state/run.sh
-step eco_scan_shift make scan-sim-eco THREADS="$threads"
-step eco_cells env TARGET_DB="$eco/6_final.odb" openroad -exit -no_init tests/targets/check_cells.tcl
-step eco_clocks make clocks-eco THREADS="$threads"
-step eco_utilization env UTIL_DB="$eco/6_final.odb" openroad -exit -no_init tests/utilization/check_utilization.tcl
-step eco_macros make macros-eco
-step eco_macros_fault make macros-eco-fault
+eco_step eco_scan_shift make scan-sim-eco THREADS="$threads"
+eco_step eco_cells env TARGET_DB="$eco/6_final.odb" openroad -exit -no_init tests/targets/check_cells.tcl
+eco_step eco_clocks make clocks-eco THREADS="$threads"
+eco_step eco_utilization env UTIL_DB="$eco/6_final.odb" openroad -exit -no_init tests/utilization/check_utilization.tcl
+eco_step eco_macros make macros-eco
+eco_step eco_macros_fault make macros-eco-fault
 
 # hand-off views of the ECO
-step views_eco make views-eco THREADS="$threads"
+eco_step views_eco make views-eco THREADS="$threads"
 
 grep -h "^SIGNOFF" "$logs"/signoff_fpa*.log
 echo "failed:${failed_names:- none}"

@@ -13,67 +13,66 @@ specification, plan and integration notes are in doc/.
 
 <img src="runs/route/final.png" alt="Routed layout" width="420">
 
-Final database of the fifth build, 222.048 x 170.910 um (cells, macros and
+Final database of the ninth build, 222.048 x 170.910 um (cells, macros and
 signal wires; index-map banks west, color banks east, in facing pairs around
 their pin channels).
 
 ## Status
 
-**Base revision: not signed off.** One `make signoff` from a clean
-checkout (eighth build, f26886f, 4 h 40 min to the final database at 12
-threads) ends in SIGNOFF FAIL with slack the only failing check: setup at
-SS misses by 33.5 ps at 48 endpoints in the allocator loop, because the
-sizing round on the routed database judged the nets it routed again by
-placement estimates. Hold (+2.9 ps at FF), DRC, LVS, clocks, IR drop,
-equivalence and the rest pass there, and the scan shift of every chain
-passes. The best timing so far is the fifth build's route with the routed
-repair rounds of 19545c7, on which every timing item passes at sign-off
-(setup +5.4 ps at SS, hold +0.4 ps at FF). Run records "Eighth build: one
-make signoff from a clean checkout" and "Setup closure on the routed
-database".
+**Base revision: signed off.** One `make signoff` from a clean checkout
+(ninth build, run record "Ninth build: one make signoff from a clean
+checkout") ends in `SIGNOFF PASS fpa: 27 passed` for the base, with every
+own check of the base and its fault passing and the base's views written.
+The clone was started at 610b1ee and fast-forwarded to 288297e during
+global routing, before any stage that the new commit changes; every
+stage's inputs were those of a clean checkout of 288297e. It took 3 h 31 min
+to the final database at 12 threads and 46 min for the base's sign-off,
+with the own checks and views beside it. runs/signoff.csv holds the base's
+figures from that run (`signoff run --record`).
 
 **ECO revision: not signed off.** The functional ECO (drop index-map bank
 writes whose map did not change) is patched, synthesized and placed on the
 routed base by `make eco-function`, but not routed. Its change flag misses
-setup at SS by about 250 ps in the flow's estimate: it needs the new plane,
-which the base captures at the end of the allocator loop with no margin,
-and its output drives the forwarding match at the start of the same loop.
-Closing it needs an architecture change beyond the ECO's two flops (run
-record "Functional ECO: dropping unchanged index-map writes"). Its
-incremental routing on the eighth build behaved like a whole-block route and
-was stopped. No ECO sign-off run, no ECO views and no release yet.
+setup at SS by about 240 ps in the flow's estimate: it needs the new plane,
+which the base captures at the end of the allocator loop, and its output
+drives the forwarding match at the start of the same loop. Closing it needs
+an architecture change beyond the ECO's two flops (run record "Functional
+ECO: dropping unchanged index-map writes"). Its incremental routing stalls
+in its first iteration (9,180 markers in the column band of its rooms) and
+was stopped. The ECO's RTL passes the sign-off's design, bench, coverage,
+mutants and size checks; every check that needs its layout is open. No ECO
+views and no release yet.
 
 ## Targets and results
 
 Base revision: the frozen RTL (commit 4070049). Sign-off figures are from
-`signoff run signoff/fpa.toml` on the fifth build (flow of 8562780 to
-detailed routing, routed rounds of 19545c7), the best run so far, with the
-eighth build's figure beside it where it differs; runs/index.rst lists every
-run.
+`signoff run signoff/fpa.toml` in the ninth build's `make signoff`
+(288297e); runs/index.rst lists every run.
 
 | Target | Limit | Base revision | Run |
 |---|---|---|---|
-| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.4, +121.4, +174.2 ps; eighth build -33.5 ps at SS | sign-off, fifth build, 19545c7; eighth build, f26886f |
-| Hold at SS, TT, FF | slack >= 0 | +13.3, +5.4, +0.4 ps; eighth build +2.9 ps at FF | sign-off, fifth build, 19545c7; eighth build, f26886f |
-| Port skew at port registers | 5% of the period (45.5 ps) | 34.2 ps | sign-off, fifth build, 19545c7 |
-| Clock-pin slew at TT | 60 ps | 54.1 ps | sign-off, fifth build, 19545c7 |
-| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.15% | sign-off, fifth build, 19545c7 |
-| Power at TT on the workload | | 117.9 mW (macros 98.2 mW), an estimate on the typical-only SRAM model | sign-off, fifth build, 19545c7 |
-| DRC, LVS | no violation | pass | sign-off, fifth build, 19545c7 |
-| Die area | <= 37,951 um2 | 37,950.2 um2 (222.048 x 170.910 um) | floorplan, 4070049 |
-| Cells | <= 100,000 | 89,132 after the threshold-voltage stage | `make cells`, fifth build, 19545c7 |
-| SLVT share | <= 35% | 15.3% | `make cells`, fifth build, 19545c7 |
-| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | bench `test=workload`, 4070049 |
-| Coverage | 90% of lines and branches | 100% | `signoff run --only coverage`, 4070049 |
-| Scan shift through every chain | passes | 16 chains, passes on the final netlist | `make scan-sim-final`, sixth build, e541355 |
+| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | sign-off, ninth build, 288297e |
+| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | sign-off, ninth build, 288297e |
+| Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | sign-off, ninth build, 288297e |
+| Clock-pin slew at TT | 60 ps | 56.7 ps | sign-off, ninth build, 288297e |
+| Static IR drop | 3% per rail | VDD 1.84%, VSS 1.21% | sign-off, ninth build, 288297e |
+| Power at TT on the workload | | 117.8 mW (macros 98.2 mW), an estimate on the typical-only SRAM model | sign-off, ninth build, 288297e |
+| DRC, LVS | no violation | pass | sign-off, ninth build, 288297e |
+| Die area | <= 37,951 um2 | 37,950.2 um2 (222.048 x 170.910 um) | sign-off, ninth build, 288297e |
+| Cells | <= 100,000 | 88,711 placed (68,223 logic) | sign-off, ninth build, 288297e |
+| SLVT share | <= 35% | 15.5% | threshold-voltage stage, ninth build, 288297e |
+| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | sign-off bench, ninth build, 288297e |
+| Coverage | 90% of lines and branches | pass | sign-off, ninth build, 288297e |
+| Scan shift through every chain | passes | 16 chains, passes on the final netlist | `make scan-sim-final`, ninth build, 288297e |
 
 ECO revision: signoff/fpa_eco.toml has the same limits, a [frozen] table
 against the base and the goal of at most 300 cells added or moved. Measured
 so far, on placement only: 283 gates and 2 flops added, no base cell moved;
-the patched RTL passes every bench run, and its workload writes the
-index-map banks 2,114 times against the base's 8,260 (`tb/checks.sh
-bank_writes`, a0eba02). Timing, power and every layout check of the ECO need
-its routed database and are not measured.
+the patched RTL passes every bench run and the sign-off's design, bench,
+coverage, mutants and size checks in the ninth build, and its workload writes the index-map banks 2,114 times
+against the base's 8,260 (`tb/checks.sh bank_writes`, a0eba02). Timing,
+power and every layout check of the ECO need its routed database and are
+not measured.
 
 ## Closed and open
 
@@ -81,31 +80,29 @@ Closed:
 - Specification, plan, design review with each finding's test or run and
   its result on the frozen RTL, reference model, Murphi models, RTL and the
   self-checking testbench (all twelve runs pass in both revisions).
-- Flow from synthesis to GDS with its own checks. The routed rounds read the
-  constraints after the parasitics and agree with sign-off to 0.3 ps (run
+- Flow from synthesis to GDS with its own checks; the routed rounds read the
+  constraints after the parasitics and agree with sign-off to 0.1 ps (run
   record "Flow and sign-off timing side by side").
-- Setup and hold with margins at sign-off on the fifth build (5 ps aimed at
-  SS, 2 ps at FF), by threshold-voltage swaps and clock-leaf swaps on the
-  routed database.
+- Setup and hold with margins at sign-off (5 ps aimed at SS, 2 ps at FF),
+  by threshold-voltage swaps of the data path and of the buffers on the
+  failing paths' clocks on the routed database (run record "Useful skew
+  along the whole clock path").
+- The base revision: SIGNOFF PASS from one clean-checkout `make signoff`,
+  the record (`runs/signoff.csv`), every own check with its fault.
 - Index-map bank writes checked against the model in both revisions, in CI
   with the bench faults.
 
 Open, in signoff/pending and the run records:
-- Setup at SS on the clean-checkout build (-33.5 ps), and with it
-  SIGNOFF PASS and the record (`runs/signoff.csv`). The threshold-voltage
-  stage's database of that build reads -2.7 ps at one endpoint at sign-off
-  (slack check alone), and the sizing
-  round, run again with long nets kept, -3.4 ps once routed and extracted,
-  so the final stage now takes the threshold-voltage database
-  (`ROUTED_REPAIR=vt`). The fill clock gate's hold buffer, which only a
-  neighbouring register needs, costs that path 40.8 ps (run record "Clock
-  gates behind input ports").
 - The ECO revision: setup into its change flag, routing, sign-off, views and
-  its power figures.
+  its power figures; its own checks that need its layout.
 - Release 1.0.
 - Mutant survivors 99 and 107: equivalent by argument, their proofs
   undecided after two hours each (run record "Mutant survivors of the frozen
-  RTL").
+  RTL"). In the ECO's RTL survivor 13 (`color_banks.service_write` stuck
+  at 1 in the logic of `index_banks.bank[6].write_next`) survives as well.
+- The fill clock gate's hold buffer, which only a neighbouring register
+  needs, costs that gate's enable path 40.8 ps (it passes with +117 ps on the
+  tree database; run record "Clock gates behind input ports").
 
 ## Use
 
