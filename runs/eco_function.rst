@@ -183,7 +183,11 @@ The router takes its windows column by column across the block, and that
 share of the width (44 to 67 um) holds both rooms, which start at 65.3 um,
 in front of the index-map channel mouths where the macros' pin wires enter
 their channels; the marker report is written only when the router ends, so
-where the markers lie and what they are was not read.
+where the markers lie and what they are was not read. On the ninth build's
+base the same stage's first iteration read 9,118 markers at 50%, 16,313 at
+60% and 22,951 at 80% (run record "Ninth build: one make signoff from a
+clean checkout"), so the markers are not confined to the rooms' band, and
+the router is working on nets across the block.
 
 Why the flag misses
 -------------------

@@ -379,6 +379,15 @@ the row says otherwise.
      - 0
      - 35,681 / 6,283 / 5,302 / 212 / 32 / 0 markers after iterations 0 to 5; sign-off DRC 0
      - 12,656
+   * - Release run of the base revision (``signoff run --release``)
+     - bd820a5 with runs/signoff.csv of faffa63, ninth build's database
+     - SIGNOFF PASS fpa, 29 passed (lock and record included)
+     - +5.6 (sign-off)
+     - 0
+     - +2.9 at FF (sign-off)
+     -
+     - 0
+     - 12,656
    * - CI script on a clean clone (``make ci THREADS=3``)
      - cf68c90
      - 11 steps passed, 0 failed, 1,340 s
@@ -412,3 +421,4 @@ The records:
 * Eighth build: one make signoff from a clean checkout
 * Useful skew along the whole clock path
 * Ninth build: one make signoff from a clean checkout
+* Release run of the base revision

@@ -151,10 +151,10 @@ Steps of the ECO, and the end of the command
 The ECO's sign-off (``SIGNOFF FAIL fpa_eco``) ran the checks that need only
 its RTL and passed them all: design, bench, coverage, mutants and size fail
 only on their pending rows, under which nothing failed any more, and those
-rows are now removed. Its mutant run keeps survivors 99 and 107 and adds
-survivor 13, ``color_banks.service_write`` stuck at 1 in the logic of
-``index_banks.bank[6].write_next``, which passes the bars but is listed as a
-weakness of the ECO's bench. Every check that needs the ECO's layout is
+rows are now removed. Its mutant run has the base's three survivors, 13,
+99 and 107 (run record "Mutant survivors of the frozen RTL"; 13 is killed
+by the project's bank-write check, which the sign-off's bench runs do not
+include). Every check that needs the ECO's layout is
 open for want of its database. The patched RTL copy now exists, so the
 four-state check of the ECO passes.
 
@@ -168,3 +168,21 @@ ECO steps (scan shift, cells, clocks, utilization, macros and its fault, the
 ECO's views) did not run, and each needs the ECO's database, which no step
 writes. tests/signoff.sh now fails those steps at once when the ECO's final
 database is missing, instead of letting their make targets build it.
+
+That ECO routing was left to run on its own for 20 more minutes, beside the
+base's release run, to see its first iteration (12 threads):
+
+.. code-block:: text
+
+   Completing 50% with 9118 violations.
+   Completing 60% with 16313 violations.
+   Completing 80% with 22951 violations.
+   elapsed time = 00:19:10, memory = 18100.40 (MB).
+
+and was then stopped. The markers grow across the width of the block, not
+only in the band of the rooms, which the trial on the eighth build's route
+had suggested: the router is working on nets far from the change. Which
+nets the stage takes the wires off, and whether the base's final database
+(with its fill, which the ECO removes) differs from the routed database
+that the sizing round starts from in a way that the router reads, was not
+measured.

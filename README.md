@@ -28,7 +28,10 @@ global routing, before any stage that the new commit changes; every
 stage's inputs were those of a clean checkout of 288297e. It took 3 h 31 min
 to the final database at 12 threads and 46 min for the base's sign-off,
 with the own checks and views beside it. runs/signoff.csv holds the base's
-figures from that run (`signoff run --record`).
+figures from that run (`signoff run --record`), and the release run on
+the same database, `signoff run signoff/fpa.toml --release`, ends in
+`SIGNOFF PASS fpa: 29 passed` with the lock and record checks (run record
+"Release run of the base revision").
 
 **ECO revision: not signed off.** The functional ECO (drop index-map bank
 writes whose map did not change) is patched, synthesized and placed on the
@@ -37,9 +40,11 @@ setup at SS by about 240 ps in the flow's estimate: it needs the new plane,
 which the base captures at the end of the allocator loop, and its output
 drives the forwarding match at the start of the same loop. Closing it needs
 an architecture change beyond the ECO's two flops (run record "Functional
-ECO: dropping unchanged index-map writes"). Its incremental routing stalls
-in its first iteration (9,180 markers in the column band of its rooms) and
-was stopped. The ECO's RTL passes the sign-off's design, bench, coverage,
+ECO: dropping unchanged index-map writes"). Its incremental routing works on
+nets across the whole block in its first iteration (22,951 markers at 80%
+on the ninth build's base) and was stopped; in that build's `make
+signoff` the ECO's scan-shift step rebuilt the ECO stage with routing, and
+the command was stopped there, after the base had signed off. The ECO's RTL passes the sign-off's design, bench, coverage,
 mutants and size checks; every check that needs its layout is open. No ECO
 views and no release yet.
 
@@ -95,11 +100,13 @@ Closed:
 Open, in signoff/pending and the run records:
 - The ECO revision: setup into its change flag, routing, sign-off, views and
   its power figures; its own checks that need its layout.
-- Release 1.0.
+- Release 1.0 and its tag: the release is of both revisions, and the ECO
+  revision is not built to layout.
 - Mutant survivors 99 and 107: equivalent by argument, their proofs
-  undecided after two hours each (run record "Mutant survivors of the frozen
-  RTL"). In the ECO's RTL survivor 13 (`color_banks.service_write` stuck
-  at 1 in the logic of `index_banks.bank[6].write_next`) survives as well.
+  undecided after two hours each; survivor 13 is killed by the project's
+  bank-write check but not by the sign-off's bench runs (run record "Mutant
+  survivors of the frozen RTL"). The three pass the sign-off's bars in both
+  revisions.
 - The fill clock gate's hold buffer, which only a neighbouring register
   needs, costs that gate's enable path 40.8 ps (it passes with +117 ps on the
   tree database; run record "Clock gates behind input ports").
