@@ -74,8 +74,8 @@ ECO revision: signoff/fpa_eco.toml has the same limits, a [frozen] table
 against the base and the goal of at most 300 cells added or moved. Measured
 so far, on placement only: 283 gates and 2 flops added, no base cell moved;
 the patched RTL passes every bench run and the sign-off's design, bench,
-coverage, mutants and size checks in the ninth build, and its workload writes the index-map banks 2,114 times
-against the base's 8,260 (`tb/checks.sh bank_writes`, a0eba02). Timing,
+coverage, mutants and size checks in the ninth build, and its workload
+writes the index-map banks 2,114 times against the base's 8,260 (`tb/checks.sh bank_writes`, a0eba02). Timing,
 power and every layout check of the ECO need its routed database and are
 not measured.
 
@@ -86,8 +86,9 @@ Closed:
   its result on the frozen RTL, reference model, Murphi models, RTL and the
   self-checking testbench (all twelve runs pass in both revisions).
 - Flow from synthesis to GDS with its own checks; the routed rounds read the
-  constraints after the parasitics and agree with sign-off to 0.1 ps (run
-  record "Flow and sign-off timing side by side").
+  constraints after the parasitics and agree with sign-off to 0.3 ps (run
+  record "Flow and sign-off timing side by side"), to 0.1 ps on the eighth
+  build's final database.
 - Setup and hold with margins at sign-off (5 ps aimed at SS, 2 ps at FF),
   by threshold-voltage swaps of the data path and of the buffers on the
   failing paths' clocks on the routed database (run record "Useful skew
