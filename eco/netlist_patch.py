@@ -731,16 +731,16 @@ def main():
         return ['old', 'pin', inst, pin]
 
     with open(out_path, 'w') as out:
-        out.write('set eco_registers {\n')
+        out.write('set patch_registers {\n')
         for name, cell, connections in registers:
             out.write('  {%s} %s {%s}\n' % (name, cell, tcl([[pin, handle(source)] for pin, source in connections])))
         out.write('}\n')
-        out.write('set eco_cells {\n')
+        out.write('set patch_cells {\n')
         for name in sorted(cells, key=lambda n: int(n.split('_')[-1])):
             cell, connections = cells[name]
             out.write('  %s %s {%s}\n' % (name, cell, tcl([[pin, handle(source)] for pin, source in connections])))
         out.write('}\n')
-        out.write('set eco_rewires {\n')
+        out.write('set patch_rewires {\n')
         for inst, pin, net, source in rewires:
             out.write('  {%s} {%s} {%s} {%s}\n' % (inst, pin, tcl(handle(('old', net))), tcl(handle(source))))
         out.write('}\n')

@@ -82,7 +82,7 @@ proc source_net {source} {
 # patch from the two netlists
 source $::env(ECO_PATCH)
 set added {}
-foreach {name master connections} $eco_cells {
+foreach {name master connections} $patch_cells {
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   foreach connection $connections {
     lassign $connection pin source
@@ -127,7 +127,7 @@ close $chains
 
 set new_registers {}
 set neighbour_of {}
-foreach {name master connections} $eco_registers {
+foreach {name master connections} $patch_registers {
   if {![dict exists $neighbours $name]} {
     error "register $name has no neighbour to take its clock and scan chain from"
   }
@@ -200,7 +200,7 @@ proc input_nets {inst} {
 set released {}
 set rewired {}
 set rewired_cells {}
-foreach {name pin expected source} $eco_rewires {
+foreach {name pin expected source} $patch_rewires {
   set gate [find_inst $name]
   lassign $expected kind what driver_name driver_pin
   set driver [[find_inst $driver_name] findITerm $driver_pin]
@@ -278,7 +278,7 @@ while {[llength $work]} {
   lappend work {*}$inputs
 }
 set patch_summary [format "patch: %d gates and %d registers added, %d base pins rewired, %d cells swept" \
-  [expr {[llength $eco_cells] / 3}] [llength $new_registers] [llength $rewired] [llength $removed]]
+  [expr {[llength $patch_cells] / 3}] [llength $new_registers] [llength $rewired] [llength $removed]]
 puts $patch_summary
 
 # places of the new cells

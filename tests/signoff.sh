@@ -4,9 +4,7 @@
 # database and then the own checks and views of the base run, one make at a
 # time, since two makes at once could race on the same stamps; the ECO's
 # sign-off and its own checks follow. Each step's output
-# goes to build/signoff_logs/NAME.log. The ECO stage stops after placement
-# (ECO_ROUTE=0) until its new paths meet setup, so its database and every
-# step that reads it fail, as listed in signoff/pending.
+# goes to build/signoff_logs/NAME.log.
 cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
 build="${BUILD:-build/fpa}"
@@ -53,7 +51,7 @@ side=$(( threads - base_jobs > 4 ? threads - base_jobs : 4 ))
 start=$SECONDS
 signoff_all fpa full "$base_jobs" > "$logs/signoff_fpa.log" 2>&1 &
 base_pid=$!
-step eco_function make eco-function ECO_ROUTE="${ECO_ROUTE:-0}" THREADS="$side"
+step eco_function make eco-function THREADS="$side"
 
 # own checks on the base
 step four_state tests/four_state/run.sh
@@ -74,9 +72,8 @@ wait "$base_pid"
 record signoff_fpa $? $((SECONDS - start))
 step signoff_fpa_eco signoff_all fpa_eco eco_full "$threads"
 
-# A step that needs the ECO's final database fails at once without it: its
-# make target would build the ECO stage again, with routing on, since only
-# the eco_function step above passes ECO_ROUTE (seen in the ninth build).
+# A step that needs the ECO's final database fails at once without it,
+# rather than have its make target build the ECO stage a second time.
 eco_step() {
   local name="$1"
   shift
