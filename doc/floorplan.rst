@@ -152,23 +152,26 @@ M5-M7  0.15
 Room for the ECO
 ----------------
 
-``make utilization-final`` on the fifth build's final database gives a
-utilization of 64.5% and the following use of the four partial blockages,
+``make utilization-final`` gives the use of the four partial blockages on
+the final databases of the ninth build (base) and the tenth build (ECO),
 against the 60% that the ECO needs them to stay below:
 
-=======================================  =====
-Area (um)                                Taken
-=======================================  =====
-19.8, 111.7 to 47.9, 127.7 (north)       30.3%
-65.3, 111.7 to 93.3, 127.7 (north)       36.5%
-19.8, 43.1 to 47.9, 59.1 (south)         44.1%
-65.3, 43.1 to 93.3, 59.1 (south)         38.9%
-=======================================  =====
+=======================================  =====  =====
+Area (um)                                Base   ECO
+=======================================  =====  =====
+19.8, 111.7 to 47.9, 127.7 (north)       30.3%  30.3%
+65.3, 111.7 to 93.3, 127.7 (north)       36.8%  41.7%
+19.8, 43.1 to 47.9, 59.1 (south)         42.4%  42.4%
+65.3, 43.1 to 93.3, 59.1 (south)         38.8%  40.5%
+=======================================  =====  =====
 
 The ECO's instances are placed and routed on the routed base with macros,
-pins, the clock tree and the power grid frozen. Whether they fit these areas
-without moving more than the 300 instances allowed has not yet been
-measured.
+pins, the clock tree and the power grid frozen. The change flag's 281 cells
+go to the two east areas, in front of the index-map channel mouths (212
+north, 69 south), spread over an even grid in each area and legalized with
+every base cell locked (largest move 2.2 um). The two flip-flops and their
+inverters stand beside ``fl_planes``. No base cell moved, and 285 of the
+300 instances allowed were used. The west areas were not needed.
 
 What failed on the way
 ----------------------

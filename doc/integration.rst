@@ -6,17 +6,10 @@ Aletheia-FPA (module ``fpa``) is a flat hardened block in ASAP7 with a die of
 one clock port, one asynchronous reset, sixteen scan chains and one supply
 pair on M9, and it contains sixteen ``fakeram_256x64`` macros. What the ports
 carry is given in the interface specification. Figures in this chapter come
-from the fifth build of the frozen RTL (commit 4070049), routed with the flow
-of commit 8562780 and finished with the threshold-voltage stage of commit
-7a19d7f, unless another run is named.
-
-This revision is not signed off. On the fifth build's route with the
-threshold-voltage stage of 19545c7, a whole sign-off run passes every check
-but record (setup +5.4 ps at SS, hold +0.4 ps at FF); the sixth build, from
-a clean checkout of the current flow, misses setup at SS by 2.7 ps after the
-same stage. The port timing and view figures below were taken on the fifth
-build before that stage (setup -11.9 ps at SS), so their slacks are older
-than the sign-off figures; the budgets and arcs are the same.
+from the ninth build of the frozen RTL (commit 4070049), a clean-checkout
+``make signoff`` of the flow of commit 288297e, unless another run is
+named. That build's final database signs off (``SIGNOFF PASS``), and its
+views are the ones described here.
 
 Ports
 -----
@@ -117,21 +110,22 @@ Clocks and modes
      - ``core_clk``
      - 909 ps
      - 0
-     - ``lane_stage.steer_record[75]$_DFF_P_``
+     - ``lane_stage.la_record[265]$_DFF_P_``
    * - ``shift``
      - ``scan_clk``
      - 10 ns
      - 1
-     - ``blend_ports.keep[82]$_DFFE_PP_``
+     - ``index_banks.bank[1].data_q[53]$_DFF_P_``
 
 Both modes carry 30 ps of setup and 10 ps of hold uncertainty and 5% OCV,
 with 10% on the macros, whose view is typical only. The timing models
 give the insertion delay of the block's tree on their ``clk`` pin: 267 to
-423 ps from a rising edge at SS and 176 to 289 ps at FF. The parent must
+424 ps from a rising edge at SS and 175 to 291 ps at FF. The parent must
 allow for it when it balances its own registers against the block's. The
-spread over the 13,774 registers is 131.9 ps at SS (``make clocks-final``),
-and every port register is clocked within 30 ps of the mean arrival: -26.5
-to +27.6 ps at SS and -21.0 to +28.6 ps at FF on the final database.
+spread over the 13,774 registers is 132.8 ps at SS and 102.6 ps at FF (``make
+clocks-final``), and every port register is clocked within 30 ps of the mean
+arrival: -27.1 to +29.0 ps at SS and -21.3 to +28.6 ps at FF on the final
+database.
 
 Reset
 -----
@@ -139,7 +133,7 @@ Reset
 ``rst_n`` is active low and asynchronous at the pin. It feeds only the first
 stage of a two-flop synchronizer, whose output resets the control flip-flops
 synchronously. The route from the pin to that stage is bounded at 500 ps
-without clock latency, and the sign-off run gives it 419 ps of slack at SS.
+without clock latency, and the sign-off run gives it 420 ps of slack at SS.
 The pin has no hold requirement. While the synchronized reset is asserted,
 ``quad_ready``, ``blend_valid``, ``fab_out_valid`` and ``fab_in_credit`` are
 low and fill beats are not taken. ``quad_ready`` rises within four cycles
@@ -190,11 +184,11 @@ use M2 to M7. The abstract obstructs M9 over the whole outline apart from
 these shapes, so the parent joins the supply on them and runs no M9 strap of
 its own across the block except on the same positions.
 
-The static IR drop inside the block is 1.52% on VDD (10.6 mV) and 1.15% on
-VSS (8.0 mV) at the workload's 117.9 mW, with 3 mW in each macro, fed from
+The static IR drop inside the block is 1.84% on VDD (12.9 mV) and 1.21% on
+VSS (8.5 mV) at the workload's 117.8 mW, with 3 mW in each macro, fed from
 the M9 pins (sign-off run on the final database). The 3% per rail is shared
 between the levels, so the parent's own drop to these pins must stay within
-1.48% on VDD and 1.85% on VSS.
+1.16% on VDD and 1.79% on VSS.
 
 Views
 -----
@@ -231,7 +225,7 @@ content of their inputs changes.
    * - ``fpa_ss.spef``, ``fpa_ff.spef``
      - Parasitics of the final database. ASAP7 has one set of extraction
        rules, so the two files are one extraction under both names
-     - 90,066 nets written of 90,068. The two left out have a driver and
+     - 89,645 nets written of 89,647. The two left out have a driver and
        no load (``clknet_leaf_9_clk_regs`` and one under the intake's slot
        1 clock gate)
    * - ``fpa_ss.lib``, ``fpa_ff.lib``
@@ -275,7 +269,7 @@ Port timing in the models, in ps, at the first load index above the 5 fF of
 the budgets (5.76 fF) for outputs. Setup and hold are against the rising
 edge at ``clk``, so they include the block's clock latency.
 
-.. list-table:: Port timing of the base (``make views``, fifth build)
+.. list-table:: Port timing of the base (``make views``, ninth build)
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -287,10 +281,10 @@ edge at ``clk``, so they include the block's clock latency.
      - Clock to out SS
      - Clock to out FF
    * - ``quad_*`` inputs
-     - -95 to 73
-     - 114 to 194
-     - -99 to 28
-     - 117 to 151
+     - -118 to 70
+     - 168 to 240
+     - -116 to 21
+     - 142 to 169
      -
      -
    * - ``quad_ready``
@@ -298,20 +292,20 @@ edge at ``clk``, so they include the block's clock latency.
      -
      -
      -
-     - 518 to 527
-     - 327 to 328
+     - 526
+     - 327
    * - ``blend_*``
      -
      -
      -
      -
-     - 444 to 599
-     - 268 to 339
+     - 447 to 618
+     - 269 to 346
    * - ``fab_*`` inputs
-     - -167 to 6
-     - 67 to 215
-     - -137 to -30
-     - 91 to 166
+     - -162 to -16
+     - 104 to 217
+     - -132 to -41
+     - 108 to 161
      -
      -
    * - ``fab_*`` outputs
@@ -319,20 +313,20 @@ edge at ``clk``, so they include the block's clock latency.
      -
      -
      -
-     - 434 to 585
-     - 259 to 342
+     - 435 to 588
+     - 259 to 350
    * - ``scan_en``
-     - 202 to 229
-     - 153 to 178
-     - 121 to 138
-     - 128 to 129
+     - 225
+     - 177
+     - 152
+     - 129
      -
      -
    * - ``scan_in[15:0]``
-     - -171 to -104
-     - 151 to 217
-     - -130 to -99
-     - 124 to 156
+     - -194 to -117
+     - 179 to 243
+     - -141 to -117
+     - 147 to 169
      -
      -
    * - ``scan_out[15:0]``
@@ -340,21 +334,24 @@ edge at ``clk``, so they include the block's clock latency.
      -
      -
      -
-     - 434 to 542
-     - 264 to 330
+     - 433 to 538
+     - 264 to 326
    * - ``rst_n``
-     - -318 to -307
+     - -308
      -
-     - -225 to -221
+     - -222
      -
      -
      -
 
-The netlist, the parasitics and the functional SDC from the views, read
-together in a plain OpenSTA session with one corner at a time, give setup at
-SS of -11.65 ps (TNS -31.0 ps) with the same five worst endpoints as the
-sign-off run (-11.9 ps, TNS -32 ps), and a worst hold of +13.7 ps at SS and
-+0.33 ps at FF (sign-off: +0.3 ps at FF). The shift SDC was not read back. The GDS and the physical netlist were not checked beyond
+Each figure is the larger of the rise and fall values of a pin. The setup
+and hold tables of the models are scalar, and ``rst_n`` has a setup arc
+only. The netlist, the parasitics and the functional SDC from the views,
+read together in a plain OpenSTA session with one corner at a time, give
+setup at SS of +5.6 ps (TNS 0) at
+``writeback_buffer.entry[11].map_q[47]$_DFFE_PP_``, and a worst hold of
++10.6 ps at SS and +2.9 ps at FF, the sign-off run's figures. The shift SDC
+was not read back. The GDS and the physical netlist were not checked beyond
 their top cell, since the sign-off run's DRC and LVS cover the layout that
 they come from. The abstract has not been read by a parent flow.
 
@@ -385,29 +382,40 @@ grid.
      - Status
    * - Base
      - The frozen RTL (commit 4070049)
-     - Routed clean. On the fifth build's route with the routed rounds of
-       19545c7 every sign-off check passes but record; the sixth build from a
-       clean checkout misses setup at SS by 2.7 ps. Views written and
-       checked on the fifth build
+     - Signed off: ``SIGNOFF PASS`` from one clean-checkout ``make
+       signoff`` (ninth build), and with ``--release`` at release 1.0.
+       Views written and checked
    * - ECO
      - The allocator drops the index-map bank write of a row whose merge
        changed no pointer. Two flip-flops (``allocator.fl_changed[1:0]``)
        hold, for each row, whether any pointer changed, and take the place
        of the row's coverage OR as the write-back enqueue. The change is
-       about 120 gates beside the index-map bank interface
-     - Testbench passes on the patched RTL. The physical stage (``make
-       eco-function``) places the change (283 gates, 2 flops, no base cell
-       moved) but does not route it, because the change flag misses setup
-       at SS by 253 ps in the flow's estimate. Layout, sign-off and views
-       are not measured
+       283 gates beside the index-map bank interface
+     - Not signed off. Routed with no DRC or LVS error, equivalent to the
+       patched RTL, frozen items and macros unchanged, 285 instances added
+       and none moved (tenth build). Setup at SS misses by 280.6 ps into
+       the change flag and on base paths that its taps load, and 77 pins
+       exceed the slew limit. Views written and checked
 
 The ECO is applied as a script on the routed base database. It adds at most
 300 instances or moves, places them in the room kept at the index-map bank
 interface, and routes only the changed nets. Each new flip-flop takes the
 clock leaf, scan enable and chain position of a base register of the same
-row, so the chains that take them grow by one flip-flop each, which changes
-whether those chains invert. The base's pins, macros, clock tree and the grid on M8 and M9 stay as
-they are, so the ECO's abstract and physical interface should equal the
-base's, while its netlist, parasitics and timing models will differ. None of
-these has been checked yet, and ``make views-eco`` stops until the ECO's
-final database exists.
+row. Both join chain 7, which grows to 863 flip-flops and still inverts,
+and every other chain is the base's. The base's pins, macros, clock tree and the grid on M8 and M9 stay as
+they are, and the ECO's abstract has the base's 1502 pins over the same
+outline. Its netlist, parasitics and timing models differ from the base's,
+and its timing models carry the setup miss above. ``make views-eco`` in the
+tenth build printed:
+
+.. code-block:: text
+
+   PASS fpa.gds: top cell fpa, 222.048 x 170.910 um
+   PASS fpa.lef: 1502 pins for 1502 ports, outline 0 0 222.048 170.91 obstructed on 15 layers
+   PASS fpa_ss.spef: 89930 nets written of 89932 signal nets; 2 with one pin and no wire left out
+   PASS fpa_ss.lib: 1502 pins, every signal port timed against clk
+   PASS fpa_ff.lib: 1502 pins, every signal port timed against clk
+   PASS fpa_func.sdc: port budgets of core_clk from lane_stage.la_record[159]$_DFF_P_/CLK
+   PASS fpa_shift.sdc: port budgets of scan_clk from blend_ports.keep[61]$_DFFE_PP_/CLK
+
+The ECO's port timing in its models was not tabulated.

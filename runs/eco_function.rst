@@ -4,8 +4,11 @@ Functional ECO: dropping unchanged index-map writes
 The change of the requirements' "Functional ECO" section (patch
 ``eco/drop_unchanged_write.patch``) was taken onto the fifth build's final
 database (``build/fpa/6_final.odb``, flow of 7a19d7f) by ``flow/eco_function.tcl``.
-The patch, its synthesis and the placement ran to completion; detailed
-routing did not, so there is no ECO GDS and no sign-off run yet.
+The patch, its synthesis and the placement ran to completion there; detailed
+routing did not until a name clash in the stage script was found (section
+"Why the whole block was routed again"). The tenth build routes the change
+with no marker and signs it off but for setup and slew (section "Tenth
+build").
 
 .. code-block:: text
 
@@ -189,6 +192,162 @@ base the same stage's first iteration read 9,118 markers at 50%, 16,313 at
 clean checkout"), so the markers are not confined to the rooms' band, and
 the router is working on nets across the block.
 
+Why the whole block was routed again
+------------------------------------
+
+The stage keeps a snapshot of the base, cell by cell with its master and
+place, in the global ``eco_cells``, and ``eco_route`` takes the wires off
+every net on a cell that differs from it. The patch file that the stage
+sources set a global of the same name to its own cell list, so no base cell
+was found in the snapshot, every cell counted as changed, and every net lost
+its wires. A probe of the stage on the ninth build's base, which printed the
+counts in ``eco_route`` and stopped before the router, read:
+
+.. code-block:: text
+
+   PROBE nets with wires before: 89645, reroute list 89932
+   PROBE nets with wires after destroy: 0
+   [INFO GRT-0009] rerouting 728 nets.
+
+The global router found the other nets' guides and routed only the 728 that
+had none; the detailed router then had nothing to keep. The earlier trial on
+second-metal wires over the new cells could not change this, and the sizing
+round routes incrementally because it sources no patch.
+
+0aaa32d renames the patch's lists (``patch_cells``, ``patch_registers``,
+``patch_rewires``), written by ``eco/netlist_patch.py``. The patch itself is
+the same (283 gates, 2 registers, 12 pins). On the ninth build's base at 12
+threads the router now works only on the changed nets in its first three
+iterations, which skip every net that kept its wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First iteration
+     - Before (all wires off)
+     - After 0aaa32d
+   * - Markers at 30%
+     - 9,180
+     - 1,345
+   * - Markers at its end
+     - not reached
+     - 4,153 (Short 1,829, eolKeepOut 1,112, Metal Spacing 348)
+   * - Wire length after it
+     -
+     - 943,736 um (base 927,406 um)
+
+That trial was stopped after the first iteration to give the cores to the
+tenth build, which runs the same stage at six threads.
+
+Tenth build
+-----------
+
+``make signoff`` (``SIGNOFF_ARGS=--record``, ``THREADS=12``) ran at 0aaa32d
+in a copy of the ninth build's folder, so every base stage was up to date by
+its content stamps and the ECO's patch and stages ran again (run record
+"Tenth build: the ECO routed and judged"). The ECO stage took 5,586 s at six
+threads, 4,220 s of it in detailed routing, with 19.7 GB at its peak:
+
+.. code-block:: text
+
+   patch: 283 gates and 2 registers added, 12 base pins rewired, 0 cells swept
+   cells: 285 added, 0 of 95109 base cells moved, 0 removed
+   285 cells added, resized or moved, 728 nets routed again; router violations: 0, antenna violations: 0
+   new paths, extracted: WC setup -280.6, WC hold 46.0, BC setup 120.0, BC hold 17.3 ps
+   after the ECO, extracted, WC setup WNS -280.6 TNS -9495, WC hold WNS 10.5 TNS 0, BC setup WNS 120.0 TNS 0, BC hold WNS 2.7 TNS 0
+
+The router's markers after its iterations were 4,153, 450, 319, 49 and 0.
+From the fourth iteration it may take the wires off base nets beside a
+marker, and the sign-off counts 1,405 nets rerouted against the 728 that
+the stage took the wires off. The sign-off of the ECO, ``signoff run
+signoff/fpa_eco.toml`` in that build:
+
+.. code-block:: text
+
+   OPEN  slack        fail setup/func/SS: -0.28058 ns (at least 0), allocator.mr_coverage[31]$_DFF_P_/QN
+                      to allocator.fl_changed[1]$_DFF_P_/D; 306 of 28909 endpoints miss, by 9.495 ns in all
+   OPEN  electrical   fail slew/func/SS: 77 pins over; worst eco_cell_263/A1 0.4142 ns (at most 0.32)
+   SIGNOFF FAIL fpa_eco (not signed off): 5 passed; ... open: slack, electrical
+
+Every other check failed only on its pending row, which the run found with
+nothing under it (``nothing fails under the pending row``): equivalence with
+the patched RTL, the frozen table (clock tree with the two new sinks that
+its except list allows), macros, DRC, LVS, grid, IR drop and the
+cells_added_or_moved goal (285 of 300) passed. The rows were removed in
+4619a92. The ECO's own checks all passed in the same run: scan shift through
+the 16 chains (chain 7 holds 863 flip-flops, two of them new), cells (SLVT
+15.7%), clocks (133.1 ps spread at SS, port registers -26.9 to +29.6 ps of
+the mean), utilization (the north room 41.7% taken against 36.8% in the
+base, the south room 40.5% against 38.8%), macros and the macro fault, and
+the ECO's views.
+
+The failing endpoints, read from the stage's database with its extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst setup at SS
+   * - ``allocator.fl_changed[*]``
+     - 2
+     - -280.6 ps
+   * - ``allocator.fl_map[*]``
+     - 96
+     - -89.6 ps
+   * - ``allocator.fl_planes[*]``
+     - 12
+     - -71.4 ps
+   * - ``allocator.fl_access[*]``
+     - 16
+     - -61.2 ps
+   * - ``allocator.fl_write[*]``
+     - 15
+     - -54.4 ps
+   * - ``index_banks.bank[*].data_q[*]``
+     - 150
+     - -35.2 ps
+   * - ``index_banks.bank[*].address_q[*]``
+     - 14
+     - -26.9 ps
+   * - ``allocator.fl_split[*]``
+     - 1
+     - -20.9 ps
+
+All of these pass in the base (+5.6 ps). The worst path into the flag now
+runs through a base gate of the loop that drives 16.3 fF with 94 ps of slew
+(``_123248_``, AO21x2, seven loads) before the five patch cells, so the
+taps that take the loop's nets out to the rooms slow the base's own paths
+as well. The bank inputs are reached from ``fl_changed`` through the
+write-back select (-35.2 ps). The 77 slow pins lie on the nets of six base
+drivers whose own outputs exceed 320 ps (``_095591_/Y`` at 413 ps), all
+tapped by the patch.
+
+Power at TT on the workload, from the sign-off runs of the two revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - ``power_mw``
+     - 117.79
+     - 115.96
+   * - ``macro_power_mw``
+     - 98.20
+     - 98.17
+   * - Index-map bank writes on the workload (``tb/checks.sh bank_writes``)
+     - 8,260
+     - 2,114
+
+The macro figure barely moves although the writes fall by three quarters,
+because the ``fakeram_256x64`` view gives no power that depends on writes
+and the rest is the specification's 3 mW a macro. The 1.8 mW saved is in
+the standard cells. Both power figures are estimates on the typical-only
+SRAM model.
+
 Why the flag misses
 -------------------
 
@@ -216,13 +375,10 @@ listed miss.
 Open
 ----
 
-- Detailed routing of the changed nets: the shared round routes the whole
-  block, hours at four threads. No ECO GDS, DEF or netlist was written.
-- Sign-off (``signoff run signoff/fpa_eco.toml``) was not run, since it
-  needs the routed database and GDS.
-- Setup into fl_changed, about -250 ps at SS before routing. It needs a flag
-  that does not wait for the plane (for example one flag per candidate plane,
-  selected last), or a later clock for the two flops.
-- ``make macros-eco`` and ``make scan-sim-eco`` need ``build/eco/6_final.odb``.
-  The macro check passed on the placed database and failed on its copy with
-  index-map bank 3 one row lower (``tests/macros``).
+- Setup into fl_changed (-280.6 ps) and the base endpoints that the taps
+  slow down (section "Tenth build"). Two placements were run and a later
+  clock leaf was estimated; none closes the flag, so it needs an
+  architecture change with its own design review.
+- Slew on the tapped nets (77 pins, 414 ps). Buffers at the six worst taps
+  fit in the 15 instances left under the limit of 300 and would also take
+  load off the loop's nets; they have not been tried.

@@ -388,6 +388,42 @@ the row says otherwise.
      -
      - 0
      - 12,656
+   * - ECO stage probe on the ninth build's base: wires taken off by the routing round
+     - 4f79cbf with counts printed in the round
+     - incremental global route; every net had lost its wires (patch list named like the snapshot)
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - ECO stage trial after the name fix, 12 threads (stopped after iteration 0)
+     - 0aaa32d
+     - detailed route, iteration 0 of the changed nets
+     -
+     -
+     -
+     -
+     - 4,153 markers after iteration 0 (1,345 at 30%, against 9,180 before)
+     -
+   * - Tenth build: make signoff on the ninth build's base, ECO routed and judged
+     - 0aaa32d
+     - SIGNOFF PASS fpa (27 passed); fpa_eco fails slack and slew, 23 more only on stale pending rows
+     - +5.6 base; -280.6 ECO (sign-off)
+     - 0 base; -9.495 ECO
+     - +2.9 base, +2.7 ECO at FF (sign-off)
+     -
+     - ECO 4,153 / 450 / 319 / 49 / 0 markers; sign-off DRC 0 in both
+     - 12,656 base, 12,686 ECO
+   * - Release 1.0: ``signoff run --release`` on both configurations
+     - 4619a92, tenth build's folder
+     - SIGNOFF PASS fpa (29 passed); SIGNOFF FAIL fpa_eco on slack and electrical alone (28 passed)
+     - +5.6 base; -280.6 ECO (sign-off)
+     - 0 base; -9.495 ECO
+     - +2.9 base, +2.7 ECO at FF (sign-off)
+     -
+     - 0 in both
+     - 12,656 base, 12,686 ECO
    * - CI script on a clean clone (``make ci THREADS=3``)
      - cf68c90
      - 11 steps passed, 0 failed, 1,340 s
@@ -422,3 +458,5 @@ The records:
 * Useful skew along the whole clock path
 * Ninth build: one make signoff from a clean checkout
 * Release run of the base revision
+* Tenth build: the ECO routed and judged
+* Release 1.0

@@ -15,69 +15,61 @@ specification, plan and integration notes are in doc/.
 
 Final database of the ninth build, 222.048 x 170.910 um (cells, macros and
 signal wires; index-map banks west, color banks east, in facing pairs around
-their pin channels).
+their pin channels). runs/route/eco_room.png shows the ECO's cells in the
+rooms in front of the east index-map channel mouths.
 
 ## Status
 
+Release 1.0 (tag `v1.0`). Its release runs read the files of commit
+4619a92, and the tagged commit adds only records, documents and the script of the ECO picture (run record
+"Release 1.0").
+
 **Base revision: signed off.** One `make signoff` from a clean checkout
-(ninth build, run record "Ninth build: one make signoff from a clean
-checkout") ends in `SIGNOFF PASS fpa: 27 passed` for the base, with every
-own check of the base and its fault passing and the base's views written.
-The clone was started at 610b1ee and fast-forwarded to 288297e during
-global routing, before any stage that the new commit changes; every
-stage's inputs were those of a clean checkout of 288297e. It took 3 h 31 min
-to the final database at 12 threads and 46 min for the base's sign-off,
-with the own checks and views beside it. runs/signoff.csv holds the base's
-figures from that run (`signoff run --record`), and the release run on
-the same database, `signoff run signoff/fpa.toml --release`, ends in
-`SIGNOFF PASS fpa: 29 passed` with the lock and record checks (run record
-"Release run of the base revision").
+(ninth build, 288297e) ends in `SIGNOFF PASS fpa: 27 passed`, with every
+own check of the base and its fault passing and the views written, and
+`signoff run signoff/fpa.toml --release` on that database ends in
+`SIGNOFF PASS fpa: 29 passed` at release 1.0.
 
 **ECO revision: not signed off.** The functional ECO (drop index-map bank
-writes whose map did not change) is patched, synthesized and placed on the
-routed base by `make eco-function`, but not routed. Its change flag misses
-setup at SS by about 240 ps in the flow's estimate: it needs the new plane,
-which the base captures at the end of the allocator loop, and its output
-drives the forwarding match at the start of the same loop. Closing it needs
-an architecture change beyond the ECO's two flops (run record "Functional
-ECO: dropping unchanged index-map writes"). Its incremental routing works on
-nets across the whole block in its first iteration (22,951 markers at 80%
-on the ninth build's base) and was stopped; in that build's `make
-signoff` the ECO's scan-shift step rebuilt the ECO stage with routing, and
-the command was stopped there, after the base had signed off. The ECO's RTL passes the sign-off's design, bench, coverage,
-mutants and size checks; every check that needs its layout is open. No ECO
-views and no release yet.
+writes whose map did not change) is patched, placed and routed on the
+base's routed database by `make eco-function`: 285 instances added, none
+moved, no DRC or LVS error, equivalent to the patched RTL, frozen items and
+macros unchanged, every own check and the views passing (tenth build,
+0aaa32d). Its sign-off fails on two listed misses (signoff/pending):
+setup at SS by 280.6 ps, and slew on 77 pins (414 ps against 320 ps). The
+change flag needs the new plane, which ends the allocator loop, and the
+patch's taps load the loop's own nets, so the base's loop paths fail in the
+ECO as well (run record "Functional ECO: dropping unchanged index-map
+writes"). Closing the flag needs an architecture change.
 
 ## Targets and results
 
-Base revision: the frozen RTL (commit 4070049). Sign-off figures are from
-`signoff run signoff/fpa.toml` in the ninth build's `make signoff`
-(288297e); runs/index.rst lists every run.
+Base revision: the frozen RTL (commit 4070049), final database of the ninth
+build (288297e); the tenth build (0aaa32d) reuses it and repeats its
+sign-off figures. ECO revision: the tenth build. Figures are from
+`signoff run` on each configuration; runs/index.rst lists every run.
 
-| Target | Limit | Base revision | Run |
+| Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | sign-off, ninth build, 288297e |
-| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | sign-off, ninth build, 288297e |
-| Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | sign-off, ninth build, 288297e |
-| Clock-pin slew at TT | 60 ps | 56.7 ps | sign-off, ninth build, 288297e |
-| Static IR drop | 3% per rail | VDD 1.84%, VSS 1.21% | sign-off, ninth build, 288297e |
-| Power at TT on the workload | | 117.8 mW (macros 98.2 mW), an estimate on the typical-only SRAM model | sign-off, ninth build, 288297e |
-| DRC, LVS | no violation | pass | sign-off, ninth build, 288297e |
-| Die area | <= 37,951 um2 | 37,950.2 um2 (222.048 x 170.910 um) | sign-off, ninth build, 288297e |
-| Cells | <= 100,000 | 88,711 placed (68,223 logic) | sign-off, ninth build, 288297e |
-| SLVT share | <= 35% | 15.5% | threshold-voltage stage, ninth build, 288297e |
-| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | sign-off bench, ninth build, 288297e |
-| Coverage | 90% of lines and branches | pass | sign-off, ninth build, 288297e |
-| Scan shift through every chain | passes | 16 chains, passes on the final netlist | `make scan-sim-final`, ninth build, 288297e |
+| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | **-280.6 ps at SS** (306 endpoints, TNS -9.5 ns), +2.7, +120.0 ps |
+| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.7 ps |
+| Slew at SS | 320 ps | pass | **77 pins over, worst 414 ps** |
+| Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | 32.3 ps at SS |
+| Clock-pin slew at TT | 60 ps | 56.7 ps | 56.7 ps |
+| Static IR drop | 3% per rail | VDD 1.84%, VSS 1.21% | VDD 1.84%, VSS 1.21% |
+| Power at TT on the workload | | 117.8 mW (macros 98.2 mW) | 116.0 mW (macros 98.2 mW) |
+| Index-map bank writes on the workload | | 8,260 | 2,114 |
+| DRC, LVS | no violation | pass | pass |
+| Die area | <= 37,951 um2 | 37,950.2 um2 (222.048 x 170.910 um) | the same outline |
+| Cells | <= 100,000 | 88,711 placed (68,223 logic) | 88,996 placed |
+| Instances added or moved by the ECO | <= 300 | | 285 added, 0 moved |
+| SLVT share | <= 35% | 15.5% | 15.7% |
+| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | 4.00 |
+| Coverage | 90% of lines and branches | pass | pass |
+| Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the two new flip-flops) |
 
-ECO revision: signoff/fpa_eco.toml has the same limits, a [frozen] table
-against the base and the goal of at most 300 cells added or moved. Measured
-so far, on placement only: 283 gates and 2 flops added, no base cell moved;
-the patched RTL passes every bench run and the sign-off's design, bench,
-coverage, mutants and size checks in the ninth build, and its workload
-writes the index-map banks 2,114 times against the base's 8,260 (`tb/checks.sh bank_writes`, a0eba02). Timing,
-power and every layout check of the ECO need its routed database and are
-not measured.
+Power figures are estimates on the typical-only SRAM model, whose power does
+not depend on writes, so the ECO's saving in the banks is not in them.
 
 ## Closed and open
 
@@ -85,24 +77,21 @@ Closed:
 - Specification, plan, design review with each finding's test or run and
   its result on the frozen RTL, reference model, Murphi models, RTL and the
   self-checking testbench (all twelve runs pass in both revisions).
-- Flow from synthesis to GDS with its own checks; the routed rounds read the
-  constraints after the parasitics and agree with sign-off to 0.3 ps (run
-  record "Flow and sign-off timing side by side"), to 0.1 ps on the eighth
-  build's final database.
-- Setup and hold with margins at sign-off (5 ps aimed at SS, 2 ps at FF),
-  by threshold-voltage swaps of the data path and of the buffers on the
-  failing paths' clocks on the routed database (run record "Useful skew
-  along the whole clock path").
-- The base revision: SIGNOFF PASS from one clean-checkout `make signoff`,
-  the record (`runs/signoff.csv`), every own check with its fault.
-- Index-map bank writes checked against the model in both revisions, in CI
-  with the bench faults.
+- Flow from synthesis to GDS with its own checks; the routed rounds agree
+  with sign-off to 0.1 ps.
+- The base revision: SIGNOFF PASS from one clean-checkout `make signoff`
+  and with `--release`, the record (`runs/signoff.csv`), every own check
+  with its fault, the hand-off views.
+- The ECO stage on the routed base: incremental routing of the changed nets
+  only, fill, netlist, DEF, GDS, its own checks and views (tenth build).
 
 Open, in signoff/pending and the run records:
-- The ECO revision: setup into its change flag, routing, sign-off, views and
-  its power figures; its own checks that need its layout.
-- Release 1.0 and its tag: the release is of both revisions, and the ECO
-  revision is not built to layout.
+- The ECO revision's setup (-280.6 ps) and slew (414 ps) misses. Buffers
+  at the six tapped base drivers that exceed the slew limit fit in the 15
+  instances left and have not been tried; the flag itself needs an
+  architecture change with its own design review.
+- The ECO revision comes from a `make signoff` that reused the ninth
+  build's base by its content stamps, not from an empty build folder.
 - Mutant survivors 99 and 107: equivalent by argument, their proofs
   undecided after two hours each; survivor 13 is killed by the project's
   bank-write check but not by the sign-off's bench runs (run record "Mutant
@@ -126,7 +115,7 @@ the model check.
 | `make final` | The flow to the final database, netlist, DEF and GDS: synthesis, floorplan, grid, scan, placement, clock tree, global and detailed routing, the threshold-voltage stage on the routed database, fill |
 | `make route`, `make eco-vt`, `make eco-size` | The flow to the routed database; the threshold-voltage stage (`SETUP_TARGET`, `HOLD_TARGET` in ps); the sizing round after it |
 | `make final ROUTED_REPAIR=0`, `=size`, `=1` | The final stage straight from detailed routing, through the sizing round (`LONG_NET_UM`), or through the older repair rounds that move cells (default `vt`, the threshold-voltage stage) |
-| `make eco-function` | The functional ECO on the base's final database (`ECO_ROUTE=0` stops after placement) |
+| `make eco-function` | The functional ECO on the base's final database, routed, filled and streamed (`ECO_ROUTE=0` stops after placement) |
 | `make views`, `make views-eco` | Hand-off views of either revision in build/*/views/ |
 | `make port-gates` | Clock gates whose enable starts at an input port, with their clock offset from the mean, setup at SS and hold at FF (`GATES_ODB`, `GATES_SPEF`) |
 | `make scan-sim-final`, `make scan-sim-fault`, `make scan-sim-eco` | Scan shift through every chain, and the broken-chain fault |
