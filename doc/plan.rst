@@ -387,9 +387,70 @@ pointer, and an unchanged row is not enqueued. The quad in FL is a forwarding
 source only for a row that it enqueues. A quad in MA that meets an unchanged
 row in FL reads the bank, or the pending entry of that word, and both hold the
 map that FL left unchanged, so a dropped write never leaves a reader without
-the current map. The ECO adds about 120 gates and the two
-flip-flops beside the index-map bank interface, within 300 instances added or
-moved.
+the current map.
+
+The flag is the register-transfer change of the frozen RTL, made on the
+routed base netlist. Synthesis folded each old pointer bit of a covered
+sample into the merge's OR with the sample's coverage, so the patch recovers
+every such bit with one gate of the merge's own cone turned to the inverted
+coverage (128 gates, or an existing net where the base has one). From these
+a summary for each pixel of a row is formed without the plane: for each
+pointer bit, whether any covered sample holds a one and whether every sample
+holds a one (an uncovered sample's bit reads as one), and, over both pixels,
+whether any covered sample has no fragment. Each pixel is then compared with
+its own new plane, the input of its plane register, which is after the split
+select, so a split row compares each pixel with the plane that it gets. The
+plane enters only the last three levels: each bit's compare (OAI22), the
+AND of a pixel's three bits (NOR3) and the row's flag (NAND3), whose third
+input is the no-fragment term. The plane is read at its driver, ahead of the
+base's buffers and its last inverter, and the patch makes the other polarity
+there. The plane's one-hot code is no net of the base netlist, since
+synthesis merged the lowest-free search into the encoder, so the compare
+uses the encoded plane. The flag reaches the base through the gates that
+read the OR of a row's two coverage registers: the FL forwarding match, the
+enqueue and the index-map dirty set, so an unchanged row sets no dirty bit,
+as the interface specification states.
+
+The change's place is the allocator itself. A gate that reads only base nets
+stands on the base gate that shares most of its inputs, which for a turned
+gate is its original, and every other new cell stands at the mean of the pins
+that it connects. Each is legalised into the nearest free site. A base net
+that the patch reads gets a buffer at its driver only where its new wire
+would be longer than 20 um. Each flag register is an SDFHx4, for the 40 to
+50 um to the forwarding match, and stands by the gate that drives it. It
+joins the clock leaf and scan chain of a plane register of its row, which is
+clocked by the same FL clock gate and stands by the plane logic. All FL
+registers are on chain 7, so the ECO's chain 7 has 863 flip-flops against
+860 and 861 on the others. After routing, the cells of each path that the
+change leaves under the setup target go to SLVT where hold keeps its guard.
+Registers, clock gates and every cell on a clock net keep their masters. A
+Vt swap keeps every outline, pin and wire, so it moves no cell and changes
+no route.
+
+Dropping the write at the drain instead, with a changed bit in each
+write-back entry, takes the flag out of the forwarding match. That form does
+not fit the instance limit. The flag costs what it costs here, at least 244
+instances with one gate for each old pointer bit (release 1.0's patch took
+283), and synthesis of the entry state and the drain gate alone gives 60
+instances (a flip-flop, an AO222, an inverter, an AND2 and an AO21 for each
+of the 12 entries). With the two flag registers that makes at least 306
+against the limit of 300.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the change
+     - Instances
+   * - Old pointer bits recovered from the merge's cone, and their inverters
+     - about 150
+   * - Summaries, compares and flags, two rows
+     - about 140
+   * - Inverters for the flag's readers, flag registers
+     - 4
+   * - Buffers at long taps and hold buffers
+     - the rest, at most 300 in all
+
+The exact count comes from the patch script and is recorded with the run.
 
 Verification
 ------------

@@ -1,4 +1,4 @@
-# usage: python3 eco/netlist_patch.py LIBERTY_DIR BASE_NETLIST ECO_NETLIST MAP PATCH_NETLIST PATCH_TCL
+# usage: PATCH_LIBS=... DONT_USE=... python3 eco/netlist_patch.py LIBERTY_DIR BASE_NETLIST ECO_NETLIST MAP PATCH_SOURCE PATCH_TCL
 #
 # The two synthesis runs build the same logic from different gates, so nets
 # are matched by their values in a random simulation, registers, clock gates,
@@ -9,8 +9,10 @@
 import glob
 import gzip
 import itertools
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -265,7 +267,6 @@ def main():
     functions = liberty_functions(liberty_folder)
     base = Netlist(base_path)
     eco = Netlist(eco_path)
-    patch = Netlist(patch_path)
     replaced = {}
     for line in open(map_path):
         words = line.split('#')[0].split()
@@ -527,6 +528,12 @@ def main():
             frontier = following
         return found
 
+    def through_buffers(net):
+        while net in base.driver and base.driver[net][0] != 'port' \
+                and family(base.cells[base.driver[net][0]][0]) == 'BUF':
+            net = base.cells[base.driver[net][0]][1]['A']
+        return net
+
     def covered_form(map_register, coverage_register):
         pointer = uncovered_values[input_of(map_register)]
         uncovered_net = output_of(coverage_register)
@@ -534,9 +541,13 @@ def main():
         covered = MASK ^ uncovered
         target = pointer | uncovered
         if target in known:
-            return ('old', known[target])
+            return ('old', known[target]), False
+        if MASK ^ target in known:
+            return ('old', known[MASK ^ target]), True
         if target in known_new:
-            return known_new[target]
+            return known_new[target], False
+        if MASK ^ target in known_new:
+            return known_new[MASK ^ target], True
         coverage = lambda: exact(covered, uncovered_net)
         candidates = fanin(input_of(map_register))
 
@@ -557,7 +568,7 @@ def main():
                 turned[pin] = MASK ^ base_values[input_net]
                 flipped = evaluate(cell, source[1], turned)
                 if flipped in (target, MASK ^ target):
-                    ways.append((1 if flipped == target else 2, 'turn', cell, source[1], inputs, pin, flipped == target))
+                    ways.append((1 if flipped == target else 1.5, 'turn', cell, source[1], inputs, pin, flipped == target))
         for net in candidates:
             if (base_values[net] ^ pointer) & covered == 0:
                 ways.append((1, 'or', 'OR2x2_ASAP7_75t_R', [net]))
@@ -578,12 +589,10 @@ def main():
             cost, kind, cell, output_pin, inputs, pin, same = way
             other = ('old', uncovered_net) if base_values[inputs[pin]] == covered else coverage()
             connections = [[p, other if p == pin else ('old', n)] for p, n in sorted(inputs.items())]
-            if same:
-                add_cell(cell, connections + [[output_pin, result]])
-            else:
-                inverse = fresh_net()
-                add_cell(cell, connections + [[output_pin, inverse]])
-                add_cell('INVx1_ASAP7_75t_R', [['A', inverse], ['Y', result]])
+            add_cell(cell, connections + [[output_pin, result]])
+            if not same:
+                known_new[MASK ^ target] = result
+                return result, True
         else:
             cost, kind, cell, nets = way
             last = ('old', uncovered_net) if kind == 'or' else coverage()
@@ -591,28 +600,83 @@ def main():
             connections = [[pins[i], ('old', net)] for i, net in enumerate(nets)] + [[pins[len(nets)], last]]
             add_cell(cell, connections + [['Y', result]])
         known_new[target] = result
-        return result
+        return result, False
+
+    # The patch logic is synthesized for each row with the polarity of each
+    # pointer input that the base gives at least cost, so that no inverter
+    # stands between a turned gate and the summary.
+    def row_patch(row, inverted):
+        folder = os.path.dirname(os.path.abspath(out_path))
+        wrapper = os.path.join(folder, 'changed_row%d.v' % row)
+        netlist = os.path.join(folder, 'changed_row%d_mapped.v' % row)
+        mask = sum(1 << bit for bit in range(64) if inverted[bit])
+        with open(wrapper, 'w') as out:
+            out.write('module fpa_changed_row (\n'
+                      '  input  wire [63:0] pointers,\n'
+                      '  input  wire [7:0]  even_coverage,\n'
+                      '  input  wire [7:0]  odd_coverage,\n'
+                      '  input  wire [2:0]  even_plane,\n'
+                      '  input  wire [2:0]  even_plane_n,\n'
+                      '  input  wire [2:0]  odd_plane,\n'
+                      '  input  wire [2:0]  odd_plane_n,\n'
+                      '  output wire        changed\n'
+                      ');\n\n'
+                      '  fpa_changed_patch patch (\n'
+                      "    .pointers(pointers ^ 64'h%016x),\n"
+                      '    .even_coverage(even_coverage),\n'
+                      '    .odd_coverage(odd_coverage),\n'
+                      '    .even_plane(even_plane),\n'
+                      '    .even_plane_n(even_plane_n),\n'
+                      '    .odd_plane(odd_plane),\n'
+                      '    .odd_plane_n(odd_plane_n),\n'
+                      '    .changed(changed)\n'
+                      '  );\n\n'
+                      'endmodule\n' % mask)
+        libraries = os.environ['PATCH_LIBS'].split()
+        dont_use = os.environ['DONT_USE'].split()
+        script = ''.join('read_liberty -lib %s; ' % lib for lib in libraries)
+        script += 'read_verilog %s %s; synth -top fpa_changed_row -flatten; ' % (patch_path, wrapper)
+        script += 'abc -D 909 %s %s; ' % (' '.join('-liberty %s' % lib for lib in libraries),
+                                          ' '.join('-dont_use %s' % cell for cell in dont_use))
+        script += 'opt_clean -purge; write_verilog -noattr %s' % netlist
+        result = subprocess.run(['yosys', '-q', '-l', netlist + '.log', '-p', script], capture_output=True, text=True)
+        if result.returncode != 0:
+            raise SystemExit('yosys failed on %s: %s' % (wrapper, result.stderr[-2000:]))
+        return Netlist(netlist)
 
     values_new = {}
     patch_outputs = {}
     for row in range(2):
         ports = {}
+        inverted = []
         for bit in range(64):
             pixel, sample = bit // 32, (bit % 32) // 4
-            ports['pointers[%d]' % bit] = covered_form(register('allocator.fl_map[%d]' % (64 * row + bit)),
-                                                       register('allocator.mr_coverage[%d]' % (16 * row + 8 * pixel + sample)))
+            net, flip = covered_form(register('allocator.fl_map[%d]' % (64 * row + bit)),
+                                     register('allocator.mr_coverage[%d]' % (16 * row + 8 * pixel + sample)))
+            ports['pointers[%d]' % bit] = net
+            inverted.append(flip)
         for sample in range(8):
             for side, pixel in (('even', 0), ('odd', 1)):
                 coverage_register = register('allocator.mr_coverage[%d]' % (16 * row + 8 * pixel + sample))
                 ports['%s_coverage[%d]' % (side, sample)] = exact(MASK ^ base_values[output_of(coverage_register)],
                                                                   output_of(coverage_register))
+        # each plane bit is read at its root, ahead of the base's buffers
+        # and the last inverter, and the patch makes the other polarity there
         for bit in range(3):
             for side, offset in (('even', 0), ('odd', 3)):
-                plane = input_of(register('allocator.fl_planes[%d]' % (6 * row + offset + bit)))
-                ports['%s_plane[%d]' % (side, bit)] = ('old', plane)
+                plane = through_buffers(input_of(register('allocator.fl_planes[%d]' % (6 * row + offset + bit))))
+                source = base.driver[plane]
+                ends_inverted = source[0] != 'port' and family(base.cells[source[0]][0]) == 'INV'
+                root = through_buffers(base.cells[source[0]][1]['A']) if ends_inverted else plane
+                other = fresh_net()
+                add_cell('INVx1_ASAP7_75t_R', [['A', ('old', root)], ['Y', other]])
+                ports['%s_plane[%d]' % (side, bit)] = other if ends_inverted else ('old', root)
+                ports['%s_plane_n[%d]' % (side, bit)] = ('old', root) if ends_inverted else other
         output = fresh_net()
         ports['changed'] = output
         internal = {}
+        patch = row_patch(row, inverted)
+        print('row %d: %d pointer inputs taken inverted, %d patch cells' % (row, sum(inverted), len(patch.cells)))
         for name, (cell, pins) in sorted(patch.cells.items()):
             connections = []
             for pin, net in sorted(pins.items()):

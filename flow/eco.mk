@@ -1,6 +1,6 @@
 # functional ECO on the routed base
 
-.PHONY: eco-rtl eco-synth eco-patch eco-function eco-final eco-patch-fault macros-eco macros-eco-fault scan-sim-eco
+.PHONY: eco-rtl eco-synth eco-patch eco-function eco-swap eco-final eco-patch-fault macros-eco macros-eco-fault scan-sim-eco
 
 ECO := build/eco
 ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
@@ -31,30 +31,19 @@ $(ECO)/1_synth.v: $(ECO)/stamps/synth
 	cp $(ECO_ORFS_WORK)/reports/asap7/fpa/base/synth_stat.txt $(ECO)/reports/synth_stat.txt
 	cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $@
 
-# the change flag's logic on its own
+# the change flag's logic, mapped by the patch script for each row
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # SLVT alone: the flag's inputs come from the end of the allocator loop
 PATCH_LIBS := $(foreach group,AO OA SIMPLE INVBUF,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_SLVT_SS_*.lib.gz))
 
-$(ECO)/stamps/changed_patch: FORCE
-	$(call stamp,eco/fpa_changed_patch.v $(PATCH_LIBS),$(DONT_USE))
-
-$(ECO)/changed_patch.v: $(ECO)/stamps/changed_patch
-	mkdir -p $(ECO)/logs
-	yosys -q -l $(ECO)/logs/changed_patch.log -p "read_verilog eco/fpa_changed_patch.v; \
-	  synth -top fpa_changed_patch -flatten; \
-	  abc -D 909 $(foreach lib,$(PATCH_LIBS),-liberty $(lib)) $(foreach cell,$(DONT_USE),-dont_use $(cell)); \
-	  opt_clean -purge; write_verilog -noattr $@.tmp"
-	mv $@.tmp $@
-
 # the patch: base netlist against the patched RTL's, checked by simulation
-$(ECO)/stamps/patch: $(BUILD)/1_synth.v $(ECO)/1_synth.v $(ECO)/changed_patch.v FORCE
-	$(call stamp,$(filter-out FORCE,$^) eco/netlist_patch.py eco/drop_unchanged_write.map,)
+$(ECO)/stamps/patch: $(BUILD)/1_synth.v $(ECO)/1_synth.v FORCE
+	$(call stamp,$(filter-out FORCE,$^) eco/netlist_patch.py eco/drop_unchanged_write.map eco/fpa_changed_patch.v $(PATCH_LIBS),$(DONT_USE))
 
 $(ECO)/patch.tcl: $(ECO)/stamps/patch
 	mkdir -p $(ECO)/logs
-	python3 eco/netlist_patch.py $(ASAP7_LIB) $(BUILD)/1_synth.v $(ECO)/1_synth.v eco/drop_unchanged_write.map \
-	  $(ECO)/changed_patch.v $@.tmp > $(ECO)/logs/patch.log
+	PATCH_LIBS="$(PATCH_LIBS)" DONT_USE="$(DONT_USE)" python3 eco/netlist_patch.py $(ASAP7_LIB) $(BUILD)/1_synth.v \
+	  $(ECO)/1_synth.v eco/drop_unchanged_write.map eco/fpa_changed_patch.v $@.tmp > $(ECO)/logs/patch.log
 	mv $@.tmp $@
 	head -4 $(ECO)/logs/patch.log
 
@@ -73,17 +62,28 @@ $(ECO)/5_eco_function.odb: $(ECO)/stamps/eco_function
 
 $(ECO)/scan_chains.txt: $(ECO)/5_eco_function.odb
 
-$(ECO)/stamps/final: $(ECO)/5_eco_function.odb FORCE
+$(ECO)/5_eco_function.spef: $(ECO)/5_eco_function.odb
+
+# threshold-voltage swaps on the paths that the change slows, without a wire
+# moved
+$(ECO)/stamps/eco_swap: $(ECO)/5_eco_function.odb $(ECO)/5_eco_function.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/eco_swap.tcl flow/eco_common.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_TARGET))
+
+$(ECO)/5_eco_swap.odb: $(ECO)/stamps/eco_swap
+	$(call ECO_STAGE,eco_swap)
+
+$(ECO)/stamps/final: $(ECO)/5_eco_swap.odb FORCE
 	$(call stamp,$< flow/final.tcl $(COMMON),)
 
 # The input goes to the command alone: a target-specific variable would
 # also reach the base's final stage, a prerequisite, and rebuild it.
 $(ECO)/6_final.odb: $(ECO)/stamps/final
-	$(call ECO_STAGE,final,FINAL_INPUT=5_eco_function)
+	$(call ECO_STAGE,final,FINAL_INPUT=5_eco_swap)
 
 eco-rtl: $(ECO)/rtl/applied
 eco-synth: $(ECO)/1_synth.v
 eco-patch: $(ECO)/patch.tcl
+eco-swap: $(ECO)/5_eco_swap.odb
 eco-final: $(ECO)/6_final.odb
 eco-function: $(ECO)/6_final.odb $(ECO)/scan_chains.txt $(ECO)/1_synth.v
 

@@ -92,11 +92,11 @@ foreach {name master connections} $patch_cells {
 }
 
 # new registers
-# Each joins a base register of the same row and clock gate: its clock leaf,
-# its scan enable, and its scan chain right after it. The plane registers
-# are loaded from the same planes as the change flag, at the end of the
-# allocator loop; fl_split's leaf arrives about 150 ps earlier, which the
-# flag's path cannot give.
+# Each joins the clock leaf, scan enable and scan chain of a base register of
+# the same row and clock gate: a plane register of its row, which stands by
+# the plane logic that the flag register's input comes from. The flag drives
+# the forwarding match and the write-back buffer 40 to 50 um away, so it
+# takes the strongest scan flop in the neighbour's Vt.
 set neighbours {
   {allocator.fl_changed[0]$_DFF_P_} {allocator.fl_planes[0]$_DFF_P_}
   {allocator.fl_changed[1]$_DFF_P_} {allocator.fl_planes[6]$_DFF_P_}
@@ -137,7 +137,8 @@ foreach {name master connections} $patch_registers {
   if {[clock_gate_of $clock_net] ne [db_name $gate]} {
     error "$name is clocked by $gate, its neighbour [$neighbour getName] by [clock_gate_of $clock_net]"
   }
-  set inst [odb::dbInst_create $block [$neighbour getMaster] [db_name $name]]
+  regsub {^SDFHx[0-9]+} [[$neighbour getMaster] getName] SDFHx4 strong
+  set inst [odb::dbInst_create $block [$db findMaster $strong] [db_name $name]]
   foreach connection $connections {
     lassign $connection pin source
     if {$pin ne "CLK"} {
@@ -300,6 +301,22 @@ proc mean {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+set first_level {}
+foreach inst $added {
+  set reads_base 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial]} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [$driver getInst] in $added} {
+        set reads_base 0
+      }
+    }
+  }
+  if {$reads_base && $inst ni $new_registers} {
+    dict set first_level $inst 1
+  }
+}
 set pulls {}
 set all_fixed {}
 foreach inst $added {
@@ -307,7 +324,12 @@ foreach inst $added {
   set movable {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SE}} continue
+    if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    # a register stands by the gate that drives it, which is the later end,
+    # and a gate that reads only base nets stands by them, so that the
+    # base's nets, on the allocator loop, take no long wire
+    if {$inst in $new_registers && [[$iterm getMTerm] getName] ne "D"} continue
+    if {[dict exists $first_level $inst] && [$iterm isOutputSignal]} continue
     foreach other [$net getITerms] {
       if {[$other getInst] eq $inst} continue
       if {[$other getInst] in $added} {
@@ -324,12 +346,43 @@ set places {}
 foreach inst $added {
   dict set places $inst [mean $all_fixed]
 }
+
+# A gate that reads only base nets is most often a copy of a base gate of
+# the merge with its coverage input turned over: it stands on that gate, the
+# base cell that shares the most of its input nets.
+set anchored {}
+foreach inst [dict keys $first_level] {
+  set shared {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [$other isInputSignal] && $cell ni $added} {
+        dict incr shared $cell
+      }
+    }
+  }
+  set best NULL
+  set most 1
+  dict for {cell count} $shared {
+    if {$count > $most} {
+      set best $cell
+      set most $count
+    }
+  }
+  if {$best ne "NULL"} {
+    set box [$best getBBox]
+    dict set places $inst [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    dict set anchored $inst 1
+  }
+}
 foreach inst $new_registers {
   dict set places $inst [[dict get $neighbour_of $inst] getLocation]
 }
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $added {
-    if {$inst in $new_registers} continue
+    if {[dict exists $anchored $inst]} continue
     lassign [dict get $pulls $inst] fixed movable
     set points $fixed
     foreach other $movable {
@@ -341,87 +394,130 @@ for {set round 0} {$round < 30} {incr round} {
   }
 }
 
-set rooms {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft] && [$blockage getMaxDensity] > 0} {
-    lappend rooms [$blockage getBBox]
-  }
-}
-if {![llength $rooms]} {
-  error "no room kept at the index-map interface"
-}
-# Every other cell goes to the room nearest its place. In a room the cells are
-# spread over an even grid, rows by their places' heights and each row by
-# their places' widths: moved to the room's edge, they would stand in one
-# strip, which global routing could not get through.
-set room_cells {}
+# Every new cell stands at its pulled place, beside the base gates that it
+# reads and feeds, and the legalisation below takes it to the nearest free
+# site. A flag register stands by the gate that drives it, because its input
+# comes at the end of the loop and its output has the time to reach the
+# forwarding match. A room at the bank interface put the flag's logic 40 to 50 um from
+# the allocator, and the long wires to it slowed the loop and broke the slew
+# limit on six tapped nets.
 foreach inst $added {
   lassign [dict get $places $inst] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
 
-  # A new register stands beside the register whose clock leaf it joins,
-  # and so does a cell that only the new registers drive (the inverters
-  # for the base's readers): in the room, the register's output would
-  # cross 30 um back to the allocator.
-  if {$inst in $new_registers} {
-    lassign [[dict get $neighbour_of $inst] getLocation] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    continue
+# a later clock leaf
+# The flag's input comes at the end of the allocator loop and its output has
+# time to spare, so each flag register takes, among the registers of its
+# clock gate within 20 um of it, the clock net of the one whose clock comes
+# latest at SS.
+proc clock_at {name} {
+  set pin [sta::find_pin $name/CLK]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "the timer has no pin $name/CLK"
   }
-  set outside 1
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals core_clk WC]]
+}
+set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+set leaf_choices {}
+foreach inst $new_registers {
+  set neighbour [dict get $neighbour_of $inst]
+  set gate [clock_gate_of [[$neighbour findITerm CLK] getNet]]
+  lassign [dict get $places $inst] x y
+  set chosen $neighbour
+  set latest [clock_at [$neighbour getName]]
+  set first $latest
+  foreach other [$block getInsts] {
+    if {![string match SDF* [[$other getMaster] getName]] || $other in $new_registers} continue
+    lassign [$other getLocation] other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) > $reach} continue
+    if {[clock_gate_of [[$other findITerm CLK] getNet]] ne $gate} continue
+    set arrival [clock_at [$other getName]]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set chosen $other
+    }
+  }
+  set clock [$inst findITerm CLK]
+  $clock disconnect
+  $clock connect [[$chosen findITerm CLK] getNet]
+  lappend leaf_choices [format "%s on the leaf of %s, clock %.1f ps at SS (%.1f ps on its neighbour's)" \
+    [$inst getName] [$chosen getName] $latest $first]
+}
+foreach line $leaf_choices {
+  puts $line
+}
+
+# buffers at long taps
+# A base net that the patch reads gets a buffer at its driver when its new
+# wire would be long, so that the loop's own net keeps its load; the
+# longest go first while the instance limit leaves room.
+set long_tap [expr {20 * [$block getDbUnitsPerMicron]}]
+set tap_buffer [$db findMaster BUFx2_ASAP7_75t_SL]
+set tap_buffers {}
+set tapped {}
+foreach inst $added {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      set driver [driver_of [$iterm getNet]]
-      if {$driver eq "NULL" || [$driver getInst] ni $new_registers} {
-        set outside 0
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial]} {
+      set driver [driver_of $net]
+      if {$driver ne "NULL" && [$driver getInst] ni $added} {
+        dict lappend tapped $net $iterm
       }
     }
   }
-  if {$outside} {
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
+}
+set longest 0
+set long_taps {}
+dict for {net loads} $tapped {
+  set driver [driver_of $net]
+  lassign [pin_center $driver] x y
+  set far 0
+  foreach iterm $loads {
+    lassign [dict get $places [$iterm getInst]] load_x load_y
+    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  set longest [expr {max($longest, $far)}]
+  if {$far > $long_tap} {
+    lappend long_taps [list $far $net $x $y]
+  }
+}
+# the longest first, while the instance limit leaves room, two kept for hold
+set unbuffered 0
+foreach tap [lsort -real -decreasing -index 0 $long_taps] {
+  lassign $tap far net x y
+  set loads [dict get $tapped $net]
+  set driver [driver_of $net]
+  if {[llength $added] + 1 > 298} {
+    puts [format "long tap left unbuffered: %s from %s, %.1f um" [$net getName] [[$driver getInst] getName] \
+      [expr {$far / [$block getDbUnitsPerMicron]}]]
+    incr unbuffered
     continue
   }
-
-  set nearest inf
-  foreach room $rooms {
-    set inside_x [expr {min(max($x, [$room xMin]), [$room xMax])}]
-    set inside_y [expr {min(max($y, [$room yMin]), [$room yMax])}]
-    set distance [expr {abs($x - $inside_x) + abs($y - $inside_y)}]
-    if {$distance < $nearest} {
-      set nearest $distance
-      set chosen $room
-    }
+  puts [format "long tap: %s from %s, %.1f um to its farthest new load" [$net getName] \
+    [[$driver getInst] getName] [expr {$far / [$block getDbUnitsPerMicron]}]]
+  set name eco_tap_[expr {[llength $tap_buffers] + 1}]
+  set buffer [odb::dbInst_create $block $tap_buffer $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
   }
-  dict lappend room_cells $chosen [list $x $y $inst]
+  $buffer setLocation [expr {round($x - [$tap_buffer getWidth] / 2)}] [expr {round($y - [$tap_buffer getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  lappend tap_buffers $buffer
+  lappend added $buffer
 }
-
-set margin [$block getDbUnitsPerMicron]
-set room_use {}
-dict for {room members} $room_cells {
-  set width [expr {[$room xMax] - [$room xMin] - 2 * $margin}]
-  set height [expr {[$room yMax] - [$room yMin] - 2 * $margin}]
-  set count [llength $members]
-  set columns [expr {max(1, int(ceil(sqrt($count * double($width) / $height))))}]
-  set rows [expr {int(ceil($count / double($columns)))}]
-  set members [lsort -real -index 1 $members]
-  for {set row 0} {$row < $rows} {incr row} {
-    set line [lsort -real -index 0 [lrange $members [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]]]
-    set column 0
-    foreach member $line {
-      set inst [lindex $member 2]
-      set master [$inst getMaster]
-      set x [expr {[$room xMin] + $margin + ($column + 0.5) * $width / $columns}]
-      set y [expr {[$room yMin] + $margin + ($row + 0.5) * $height / $rows}]
-      $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
-      $inst setPlacementStatus PLACED
-      incr column
-    }
-  }
-  dict set room_use [format "%.1f %.1f" [expr {[$room xMin] / double($margin)}] [expr {[$room yMin] / double($margin)}]] $count
-}
-dict for {room count} $room_use {
-  puts "room at $room um: $count new cells"
+set tap_summary [format "taps: %d base nets read, longest new wire %.1f um, %d longer than 20 um, %d buffered" \
+  [dict size $tapped] [expr {$longest / [$block getDbUnitsPerMicron]}] [llength $long_taps] [llength $tap_buffers]]
+puts $tap_summary
+if {[llength $added] > 300} {
+  error "[llength $added] cells added, more than the 300 that the change may add"
 }
 
 # timing of the new paths
@@ -549,9 +645,8 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
   set summary [open $reports/eco_function.txt w]
   puts $summary $before
   puts $summary $patch_summary
-  dict for {room count} $room_use {
-    puts $summary "room at $room um: $count new cells"
-  }
+  puts $summary $tap_summary
+  puts $summary [join $leaf_choices \n]
   puts $summary $placed_timing
   puts $summary $repaired_timing
   puts $summary $legal_timing
@@ -590,9 +685,8 @@ set summary [open $reports/eco_function.txt w]
 puts $summary $before
 puts $summary $patch_summary
 puts $summary "cells: [llength $added] added, $moved of $base_cells base cells moved, [llength $removed] removed"
-dict for {room count} $room_use {
-  puts $summary "room at $room um: $count new cells"
-}
+puts $summary $tap_summary
+puts $summary [join $leaf_choices \n]
 puts $summary $placed_timing
 puts $summary $repaired_timing
 puts $summary $legal_timing
