@@ -1,6 +1,6 @@
-// the allocator and the write-back buffer under a clock that the proof
-// toggles, with everything around them left free
-module fpa_room_top (
+// the allocator alone under a clock that the proof toggles, with the write-back
+// buffer's answers and everything else around it left free
+module fpa_allocator_top (
   input wire         reset,
   input wire [7:0]   active_samples,
   input wire         pair_swap,
@@ -18,7 +18,10 @@ module fpa_room_top (
   input wire         index_refill,
   input wire         refill,
   input wire [2:0]   refill_plane,
-  input wire [5:0]   refill_entry
+  input wire [5:0]   refill_entry,
+  input wire [1:0]   lookup_pending,
+  input wire [127:0] forward_map,
+  input wire         buffer_room
 );
 
   reg clk = 1'b0;
@@ -43,6 +46,9 @@ module fpa_room_top (
   reg         refill_q;
   reg [2:0]   refill_plane_q;
   reg [5:0]   refill_entry_q;
+  reg [1:0]   lookup_pending_q;
+  reg [127:0] forward_map_q;
+  reg         buffer_room_q;
 
   always @($global_clock) begin
     if (!clk) begin
@@ -64,27 +70,11 @@ module fpa_room_top (
       refill_q <= refill;
       refill_plane_q <= refill_plane;
       refill_entry_q <= refill_entry;
+      lookup_pending_q <= lookup_pending;
+      forward_map_q <= forward_map;
+      buffer_room_q <= buffer_room;
     end
   end
-
-  // reset for the first cycles
-  reg [3:0] steps = 4'd0;
-
-  always @($global_clock) if (steps != 4'd15) steps <= steps + 4'd1;
-
-  always @* if (steps < 4'd5) assume (reset);
-
-  wire [7:0]   reserved_banks;
-  wire         enqueue;
-  wire [1:0]   enqueue_rows;
-  wire [21:0]  enqueue_address;
-  wire [127:0] enqueue_map;
-  wire [1:0]   lookup_active;
-  wire [21:0]  lookup_address;
-  wire [1:0]   lookup_pending;
-  wire [21:0]  forward_address;
-  wire [127:0] forward_map;
-  wire         buffer_room;
 
   // LANES = 6 is set when the allocator is read
   fpa_allocator allocator (
@@ -103,19 +93,19 @@ module fpa_room_top (
     .in_color_entry(in_color_entry_q),
     .in_take(),
     .read_banks(),
-    .reserved_banks(reserved_banks),
+    .reserved_banks(),
     .read_offset(),
     .bank_data(bank_data_q),
-    .enqueue(enqueue),
-    .enqueue_rows(enqueue_rows),
-    .enqueue_address(enqueue_address),
-    .enqueue_map(enqueue_map),
-    .lookup_active(lookup_active),
-    .lookup_address(lookup_address),
-    .lookup_pending(lookup_pending),
-    .forward_address(forward_address),
-    .forward_map(forward_map),
-    .buffer_room(buffer_room),
+    .enqueue(),
+    .enqueue_rows(),
+    .enqueue_address(),
+    .enqueue_map(),
+    .lookup_active(),
+    .lookup_address(),
+    .lookup_pending(lookup_pending_q),
+    .forward_address(),
+    .forward_map(forward_map_q),
+    .buffer_room(buffer_room_q),
     .index_dirty(),
     .index_dirty_entry(),
     .queue_count(queue_count_q),
@@ -146,27 +136,6 @@ module fpa_room_top (
     .refill_entry(refill_entry_q),
     .ahead_busy(),
     .busy()
-  );
-
-  fpa_writeback_buffer writeback_buffer (
-    .clk(clk),
-    .reset(reset_q),
-    .scan_en(1'b0),
-    .enqueue(enqueue),
-    .enqueue_rows(enqueue_rows),
-    .enqueue_address(enqueue_address),
-    .enqueue_map(enqueue_map),
-    .lookup_active(lookup_active),
-    .lookup_address(lookup_address),
-    .lookup_pending(lookup_pending),
-    .busy_banks(reserved_banks),
-    .forward_address(forward_address),
-    .forward_map(forward_map),
-    .drain_valid(),
-    .drain_offset(),
-    .drain_data(),
-    .room(buffer_room),
-    .empty()
   );
 
 endmodule
