@@ -12,7 +12,7 @@ case "$task" in
 esac
 shift $(( $# > 0 ? 1 : 0 ))
 proofs=("$@")
-[ "${#proofs[@]}" -gt 0 ] || proofs=(room_allocator room_buffer packet_ready)
+[ "${#proofs[@]}" -gt 0 ] || proofs=(room_allocator room_buffer packet_sequencer packet_drain packet_ready sequencer_pair)
 out=../../build/equiv
 mkdir -p "$out"
 failed=0
