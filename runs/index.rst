@@ -361,6 +361,15 @@ the row says otherwise.
      -
      -
      -
+   * - Mutant proofs of survivors 99 and 107, split at module boundaries
+     - 1ea7df7
+     - both proved by k-induction, the buffer's proof in 17 to 21 min and the others in under 15 s each
+     -
+     -
+     -
+     -
+     -
+     -
    * - Eighth build's route, clock round over the whole clock path (trial)
      - 288297e (threshold-voltage stage run outside make)
      - final stage; sign-off slack, clocks and electrical

@@ -92,10 +92,11 @@ Open, in signoff/pending and the run records:
   architecture change with its own design review.
 - The ECO revision comes from a `make signoff` that reused the ninth
   build's base by its content stamps, not from an empty build folder.
-- Mutant survivors 99 and 107: equivalent by argument, their proofs
-  undecided after two hours each; survivor 13 is killed by the project's
-  bank-write check but not by the sign-off's bench runs (run record "Mutant
-  survivors of the frozen RTL"). The three pass the sign-off's bars in both
+- Mutant survivors 99 and 107 are proved equivalent by the project's own
+  proofs, but the sign-off's short proof leaves them survivors. Survivor 13
+  is killed by the project's bank-write check, which the sign-off bench may
+  not carry because it looks inside the design (run record "Mutant survivors
+  of the frozen RTL"). The three pass the sign-off's bars in both
   revisions.
 - The fill clock gate's hold buffer, which only a neighbouring register
   needs, costs that gate's enable path 40.8 ps (it passes with +117 ps on the
@@ -122,7 +123,7 @@ the model check.
 | `make clocks-final`, `make cells`, `make utilization-final`, `make targets` | Port registers about the mean clock arrival, SLVT share and hold-buffer area, utilization and ECO room, floorplan targets; each has a `-fault` target |
 | `make macros-eco`, `make eco-patch-fault` | Every macro of the ECO at its base place; a patch that does not apply cleanly stops the copy |
 | `tb/checks.sh bank_writes`, `tb/checks.sh faults` | Index-map bank writes of both revisions against the model; the bench's faults |
-| `tests/equiv/run.sh` | Equivalence proofs of two mutant survivors |
+| `tests/equiv/run.sh`, `tests/equiv/run.sh fault` | Proofs that mutants 99 and 107 change no register, and their faults |
 | `make model`, `make vectors` | The Murphi models; the reference model's vector files |
 
 `build/` holds every built file. Each flow stage writes its own database and
