@@ -362,7 +362,7 @@ the row says otherwise.
      -
      -
    * - Mutant proofs of survivors 99 and 107, split at module boundaries
-     - 1ea7df7
+     - 62bd03c
      - both proved by k-induction, the buffer's proof in 17 to 21 min and the others in under 15 s each
      -
      -
