@@ -176,3 +176,42 @@ again, and the column names the run record that holds their result.
      - Already handled by the rule from the index-map model check.
      - ``test=pileup`` (case 4) on both revisions
      - Passes (base and ECO).
+   * - Later, in the review of the ECO's third form. The plan compared the flag against the row's
+       encoded plane, which a split row does not have: with every plane held, each pixel takes its
+       own plane, and a compare against one plane misses a pixel whose pointers all change.
+     - serious
+     - Each pixel is compared with its own new plane, the input of its plane register, which
+       comes after the split select. The patch did so already; the plan's text now says it.
+     - Equivalence of the ECO netlist with the patched RTL (sign-off ``equiv``), the patch
+       script's random simulation of both netlists, ``test=read_modify_write`` on the ECO revision
+     - Passes (ECO, eleventh build): ``equiv`` 6 of 6, the patch script's check with 0 differing
+       register inputs at two seeds, bench 15 of 15 and gate-level runs 24 of 24.
+   * - Later, in the review of the ECO's third form. A flag register on a clock leaf that is not
+       FL's gate reloads while a quad is held in FL for a color miss, so a changed row loses its
+       write.
+     - serious
+     - The stage takes a leaf only among registers of the flag's own clock gate (FL's), within
+       20 um, and stops with an error if the neighbour's gate differs.
+     - Sign-off ``equiv`` (clock gates proved as enables), ``test=replay`` on the ECO revision,
+       the frozen clock tree
+     - Passes (ECO, eleventh build): ``equiv`` 6 of 6, ``frozen`` 10 of 10 with the two new sinks
+       allowed, bench 15 of 15.
+   * - Later, in the review of the ECO's third form. A covered sample with no fragment and all
+       other pointer bits equal to the plane's gives "unchanged" if the no-fragment term is left
+       out of the last levels.
+     - minor
+     - The term is the row NAND3's third input, over both pixels. The plan now says it.
+     - Sign-off ``equiv``, the patch script's random simulation
+     - Passes (ECO, eleventh build): ``equiv`` 6 of 6, the patch script's check.
+   * - Later, in the review of the ECO's third form. The count leaves out the inverters for the
+       flag's readers, and the flag registers join chain 7, which then differs from the shortest
+       chains by three. Unchanged rows set no dirty bit, which the plan did not say, so the two
+       revisions' write-back traffic differs. A Vt swap of a clock cell would change the frozen
+       tree.
+     - minor
+     - The plan now counts the inverters, gives chain 7's length and the dirty rule, and the swap
+       stage leaves registers, clock gates and every cell on a clock net as they are.
+     - Sign-off ``goals`` (``cells_added_or_moved``) and ``frozen``, the ECO's scan shift
+       simulation, ``test=config`` and ``test=miss`` on both revisions
+     - Passes (ECO, eleventh build): ``goals`` with 298 of 300, ``frozen``, the scan shift
+       simulation (chain 7 of 863 flops), bench 15 of 15.

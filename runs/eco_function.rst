@@ -382,3 +382,8 @@ Open
 - Slew on the tapped nets (77 pins, 414 ps). Buffers at the six worst taps
   fit in the 15 instances left under the limit of 300 and would also take
   load off the loop's nets; they have not been tried.
+
+The third attempt, which changes the flag's form, its place and its taps
+and adds Vt swaps after routing, is in the run record "Functional ECO: the
+change flag beside the plane". It closes the slew miss and leaves setup at
+-46.9 ps.

@@ -442,6 +442,42 @@ the row says otherwise.
      -
      -
      -
+   * - ECO's third form, placement trials on the eleventh build's global-route database
+     - 9ace5e1 and copies of its stage script
+     - ECO placement, estimated; base WNS -31.1 on that database
+     - -60.5 into row 0's flag (best of seven)
+     -
+     -
+     -
+     -
+     -
+   * - Eleventh build: make signoff from an empty build folder, ECO's third form
+     - 23d5ed9, then 9ace5e1 for the ECO
+     - SIGNOFF PASS fpa (27 passed); fpa_eco fails electrical on a stale pending row, slack open
+     - +5.6 base; -46.9 ECO (sign-off)
+     - 0 base; -0.397 ECO
+     - +2.9 base, +2.9 ECO at FF (sign-off)
+     -
+     - ECO 2,371 / 484 / 416 / 71 / 8 / 1 / 1 / 0 markers; sign-off DRC 0 in both
+     - 12,656 base, 12,689 ECO
+   * - CI script on a clean clone (``.ci/run``, empty HOME)
+     - ddf2194
+     - 11 steps passed, 0 failed, about 18 min
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Release 1.1: ``signoff run --release`` on both configurations
+     - RELEASE_COMMIT, eleventh build's folder
+     - RELEASE_RESULT
+     - +5.6 base; -46.9 ECO (sign-off)
+     - 0 base; -0.397 ECO
+     - +2.9 base, +2.9 ECO at FF (sign-off)
+     -
+     - 0 in both
+     - 12,656 base, 12,689 ECO
 
 The records:
 
@@ -469,3 +505,6 @@ The records:
 * Release run of the base revision
 * Tenth build: the ECO routed and judged
 * Release 1.0
+* Functional ECO: the change flag beside the plane
+* Eleventh build: both revisions from an empty build folder
+* Release 1.1
