@@ -219,7 +219,11 @@ final base database, outside the flow, and not kept: buffers chosen by the
 slack through each tapped driver (13 of the 135 taps under 30 ps) with the
 base's own last inverter for the plane's true polarity gave -49.7 ps and a
 total of -83 ps, against -37.1 ps and -224 ps for the committed stage, so
-the flag got worse while the base's endpoints got better. A flag register on
+the flag got worse while the base's endpoints got better. The same choice
+with the plane's nets left out, since a buffer there delays the flag itself,
+gave -33.4 ps and a total of -67 ps: better on both counts, but by 3.7 ps on
+the flag, which routing costs about 30 ps of and the Vt swaps give back
+about 20. It was not taken to routing. A flag register on
 a later leaf outside FL's gate would need a load enable in the ECO's RTL
 patch, hold buffers on the enable, and more output margin than row 0 has; it
 was not tried.

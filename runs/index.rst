@@ -470,8 +470,8 @@ the row says otherwise.
      -
      -
    * - Release 1.1: ``signoff run --release`` on both configurations
-     - RELEASE_COMMIT, eleventh build's folder
-     - RELEASE_RESULT
+     - 6d32590, eleventh build's folder
+     - SIGNOFF PASS fpa (29 passed); SIGNOFF FAIL fpa_eco on slack alone (29 passed)
      - +5.6 base; -46.9 ECO (sign-off)
      - 0 base; -0.397 ECO
      - +2.9 base, +2.9 ECO at FF (sign-off)
