@@ -29,7 +29,7 @@ pointer bit in the polarity that the base gives at one gate.
    row 1: 13 pointer inputs taken inverted, 68 patch cells
    patch: 2 registers and 289 gates to add (287 for their inputs), 12 base pins to drive anew
 
-The one-hot plane that the plan's review proposed to compare against is no
+The plane's one-hot code, which would let the compare select one bit, is no
 net of the base netlist. The drain-side form (a changed bit in each
 write-back entry, the bank write dropped at the drain) was counted before any
 RTL: the entry state and drain gate alone, synthesized with the project's
@@ -42,11 +42,11 @@ the limit of 300 and was not taken.
 Review and model
 ----------------
 
-A review of the changed plan by a reviewer with no part in it found two
-serious and five minor faults, all in the plan's text or the stage's
-choices (doc/design_review.rst). The patch already compared each pixel with
+A review of the changed plan, from the requirements and the plan alone,
+found two serious and five minor faults, all in the plan's text or the
+stage's choices (Design review, the rows on the ECO's third form). The patch already compared each pixel with
 its own plane and took the flag registers' leaf from FL's clock gate; the
-plan now says so, and the rest went into the plan. The reviewer checked the
+plan now says so, and the rest went into the plan. The review checked the
 flag's form exhaustively at one and two samples and on 400,000 random cases
 at one to eight samples, which passed with the per-pixel plane and the
 no-fragment term. ``make model`` on the unchanged models:
@@ -96,16 +96,17 @@ gave -174.6 ps into row 0's flag.
      - -60.5 / +57.8
      - -64.1 / +80.8
 
-The flag by its driver took 18 to 48 ps off its input and as much from its
-output, and the strong flop gave the output its margin back. Buffers at the long taps took 50 ps off row
-0's input, because the weak gates of the loop whose nets the patch reads
+The flag by its driver took 18 to 48 ps off its input and about as much
+from its output, and the strong flop gave the output its margin back.
+Buffers at the long taps took 50 ps off row 0's input, because the weak gates of the loop whose nets the patch reads
 (``_091928_``, an AOI21x1, among them) otherwise drove the new wires
 themselves.
 
 The eleventh build
 ------------------
 
-The ECO stage ran in ``make signoff`` (run record "Eleventh build") on the
+The ECO stage ran in ``make signoff`` (run record "Eleventh build: both revisions from an empty build
+folder") on the
 routed base, at six threads beside the base's sign-off.
 
 .. code-block:: text
