@@ -27,8 +27,8 @@ revision on it.
 **Base revision: signed off.** The eleventh build repeats release 1.0's base
 to the last figure and ends in `SIGNOFF PASS fpa: 27 passed`, with every own
 check of the base and its fault passing and the views written;
-`signoff run signoff/fpa.toml --release` on that database gives the verdict
-in the run record "Release 1.1".
+`signoff run signoff/fpa.toml --release` on that database ends in
+`SIGNOFF PASS fpa: 29 passed`, lock and record included.
 
 **ECO revision: not signed off.** The functional ECO (drop the index-map
 bank write of a row whose pointers did not change) is patched, placed and
