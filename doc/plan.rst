@@ -415,11 +415,12 @@ The change's place is the allocator itself. A gate that reads only base nets
 stands on the base gate that shares most of its inputs, which for a turned
 gate is its original, and every other new cell stands at the mean of the pins
 that it connects. Each is legalised into the nearest free site. A base net
-that the patch reads gets a buffer at its driver only where its new wire
-would be longer than 20 um. Each flag register is an SDFHx4, for the 40 to
+that the patch reads gets a buffer at its driver where its new wire would be
+longer than 20 um, the longest first while the instance limit leaves room. Each flag register is an SDFHx4, for the 40 to
 50 um to the forwarding match, and stands by the gate that drives it. It
-joins the clock leaf and scan chain of a plane register of its row, which is
-clocked by the same FL clock gate and stands by the plane logic. All FL
+joins the scan chain of a plane register of its row, which is clocked by the
+same FL clock gate and stands by the plane logic, and the clock leaf of the
+register of that gate within 20 um whose clock comes latest. All FL
 registers are on chain 7, so the ECO's chain 7 has 863 flip-flops against
 860 and 861 on the others. After routing, the cells of each path that the
 change leaves under the setup target go to SLVT where hold keeps its guard.
@@ -441,16 +442,18 @@ against the limit of 300.
 
    * - Part of the change
      - Instances
-   * - Old pointer bits recovered from the merge's cone, and their inverters
-     - about 150
+   * - Old pointer bits recovered from the merge's cone
+     - 128
    * - Summaries, compares and flags, two rows
-     - about 140
-   * - Inverters for the flag's readers, flag registers
-     - 4
-   * - Buffers at long taps and hold buffers
-     - the rest, at most 300 in all
+     - 147
+   * - Inverters for the planes and for the flag's readers
+     - 14
+   * - Flag registers
+     - 2
+   * - Buffers at long taps
+     - 7, the room left under 300 less two kept for hold
 
-The exact count comes from the patch script and is recorded with the run.
+The count is the eleventh build's, from the patch script and the stage.
 
 Verification
 ------------
