@@ -222,9 +222,28 @@ base's own last inverter for the plane's true polarity gave -49.7 ps and a
 total of -83 ps, against -37.1 ps and -224 ps for the committed stage, so
 the flag got worse while the base's endpoints got better. The same choice
 with the plane's nets left out, since a buffer there delays the flag itself,
-gave -33.4 ps and a total of -67 ps: better on both counts, but by 3.7 ps on
-the flag, which routing costs about 30 ps of and the Vt swaps give back
-about 20. It was not taken to routing. A flag register on
+gave -33.4 ps and a total of -67 ps, better on both counts. That variant
+was then routed in a copy of the eleventh build's folder, outside the
+committed flow (the stage script with the slack-driven choice, the patch
+script taking the base's own last inverter for the plane's true polarity,
+12 threads): 298 instances, routing markers down to 0, -62.0 ps and a total
+of -425 ps after extraction, and -39.7 ps and -68 ps after 124 Vt swaps.
+Sign-off's slack, electrical and frozen checks on it
+(``--only slack,electrical,goals,frozen``; goals could not be judged without
+the bench and size checks):
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 134 s
+   PASS  electrical   13 of 13 items passed, 289 s
+   OPEN  slack        35 of 36 items passed, 291 s
+           fail setup/func/SS: -0.039686 ns (at least 0), writeback_buffer.forward_slot0[7]$_DFF_P_/QN to
+             allocator.fl_changed[0]$_DFF_P_/D; 4 of 28909 endpoints miss, by 0.06832 ns in all
+
+The four are the two flags (-39.7 and -17.9 ps) and two address inputs of
+index-map bank 0 (-10.4 and -0.3 ps). The fl_map endpoints pass. It leaves
+the flag short by the same margin and was not committed, since the released
+ECO must come from the committed scripts. A flag register on
 a later leaf outside FL's gate would need a load enable in the ECO's RTL
 patch, hold buffers on the enable, and more output margin than row 0 has; it
 was not tried.
@@ -234,7 +253,9 @@ Open
 
 - Setup at SS into the flag and the fl_map endpoints behind the tapped loop
   gates (-46.9 ps, 30 endpoints). This is the third well-founded attempt, so
-  the miss stays in signoff/pending with this figure and cause.
+  the miss stays in signoff/pending with this figure and cause. The
+  slack-driven tap choice above leaves -39.7 ps on four endpoints; what is
+  left is the flag's own path after the plane.
 - The stage would buffer a clock or scan-enable net of a new flop if it
   were among the longest taps, since it treats every input of a new cell as
   a tap. It did not happen here (the two such nets were 22.6 and 22.0 um,
