@@ -7,7 +7,7 @@ listed miss, setup at SS. Both release runs ran from the repository at
 build, on that build's folder (run record "Eleventh build: both revisions
 from an empty build folder"). While they ran, 1567ecc added records and
 documents that sign-off does not read, and the tagged commit adds only
-records after that.
+records and documents after that.
 
 .. code-block:: text
 
