@@ -382,47 +382,66 @@ Functional ECO
 --------------
 
 The ECO revision drops the index-map write of a row whose merge changed no
-pointer. Two flip-flops hold, for each row, whether the merge changed any
-pointer, and an unchanged row is not enqueued. The quad in FL is a forwarding
-source only for a row that it enqueues. A quad in MA that meets an unchanged
-row in FL reads the bank, or the pending entry of that word, and both hold the
-map that FL left unchanged, so a dropped write never leaves a reader without
-the current map.
+pointer. Four flip-flops hold, for each pixel of the two rows, whether the
+merge changed any of its pointers, and a row with neither pixel changed is
+not enqueued. The requirements estimate two flip-flops, one for each row.
+A flag for each pixel takes the row's OR out of the path into the flag
+register, where the allocator loop leaves no time for it, and puts it after
+the register, where the base's own gate already forms it. The two extra
+registers stay within the limit of 300 instances. The quad in FL is a forwarding source only for a row that it
+enqueues. A quad in MA that meets an unchanged row in FL reads the bank, or
+the pending entry of that word, and both hold the map that FL left
+unchanged, so a dropped write never leaves a reader without the current map.
 
-The flag is the register-transfer change of the frozen RTL, made on the
+The flags are the register-transfer change of the frozen RTL, made on the
 routed base netlist. Synthesis folded each old pointer bit of a covered
 sample into the merge's OR with the sample's coverage, so the patch recovers
 every such bit with one gate of the merge's own cone turned to the inverted
-coverage (128 gates, or an existing net where the base has one). From these
-a summary for each pixel of a row is formed without the plane: for each
-pointer bit, whether any covered sample holds a one and whether every sample
-holds a one (an uncovered sample's bit reads as one), and, over both pixels,
-whether any covered sample has no fragment. Each pixel is then compared with
+coverage (128 gates, or an existing net where the base has one), in the
+polarity that costs least. From these a summary for each pixel is formed
+without the plane: for each pointer bit, whether any covered sample holds a
+one, which takes each recovered bit under its sample's coverage, and whether
+any covered sample holds a zero, which needs no coverage term because an
+uncovered sample's recovered bit reads as one. A covered sample with no
+fragment sets both terms of bit 0, so it changes the pixel whatever the
+plane. Each pixel is then compared with
 its own new plane, the input of its plane register, which is after the split
 select, so a split row compares each pixel with the plane that it gets. The
-plane enters only the last three levels: each bit's compare (OAI22), the
-AND of a pixel's three bits (NOR3) and the row's flag (NAND3), whose third
-input is the no-fragment term. The plane is read at its driver, ahead of the
-base's buffers and its last inverter, and the patch makes the other polarity
-there. The plane's one-hot code is no net of the base netlist, since
-synthesis merged the lowest-free search into the encoder, so the compare
-uses the encoded plane. The flag reaches the base through the gates that
-read the OR of a row's two coverage registers: the FL forwarding match, the
-enqueue and the index-map dirty set, so an unchanged row sets no dirty bit,
-as the interface specification states.
+plane enters only the last two levels: each bit's compare (AOI22, whose
+output is one where the plane bit matches every covered sample) and the
+pixel's flag (NAND3). The plane is read ahead of the base's buffers. Where
+the base ends a plane bit with an inverter, the patch takes both polarities
+from the base, and otherwise it adds one inverter. The plane's one-hot code
+is no net of the base netlist, since synthesis merged the lowest-free search
+into the encoder, so the compare uses the encoded plane.
+
+Each pixel's flag register stands in for that pixel's coverage register in
+the gates that read the OR of a row's two coverage registers: the FL
+forwarding match, the enqueue and the index-map dirty set. The row's OR is
+therefore the base's own gate, after the flag registers, and an unchanged
+row sets no dirty bit, as the interface specification states.
 
 The change's place is the allocator itself. A gate that reads only base nets
 stands on the base gate that shares most of its inputs, which for a turned
 gate is its original, and every other new cell stands at the mean of the pins
 that it connects. Each is legalised into the nearest free site. A base net
-that the patch reads gets a buffer at its driver where its new wire would be
-longer than 20 um, the longest first while the instance limit leaves room. Each flag register is an SDFHx4, for the 40 to
-50 um to the forwarding match, and stands by the gate that drives it. It
-joins the scan chain of a plane register of its row, which is clocked by the
-same FL clock gate and stands by the plane logic, and the clock leaf of the
-register of that gate within 20 um whose clock comes latest. All FL
-registers are on chain 7, so the ECO's chain 7 has 863 flip-flops against
-860 and 861 on the others. After routing, the cells of each path that the
+that the patch reads gets a buffer at its driver where the base's own paths
+through that driver have less than 30 ps of setup slack at SS, the worst
+first, and then where its new wire would be longer than 20 um, the longest
+first, while the instance limit leaves room for two hold buffers. The
+plane's nets get no buffer, since it would delay the flag itself. The new
+registers' clock and scan enable nets are never taps, and the stage stops
+if a tap buffer would stand on one. Each flag register is an SDFHx4, for the
+40 to 50 um to the forwarding match, and stands by the gate that drives it.
+It joins the scan chain of the plane register of its pixel, which is clocked
+by the same FL clock gate and stands by the plane logic, and the clock leaf
+of the register of that gate within 20 um whose clock comes latest. All FL
+registers are on chain 7, so the ECO's chain 7 has 865 flip-flops against
+860 and 861 on the others. The base's rule that chains differ by at most
+one flip-flop holds for the base alone, since the ECO may not restitch its
+chains. A new register's scan input is the scan output of the register
+beside it, and the stage's hold repair covers that input and the next
+register's. After routing, the cells of each path that the
 change leaves under the setup target go to SLVT where hold keeps its guard.
 Registers, clock gates and every cell on a clock net keep their masters. A
 Vt swap keeps every outline, pin and wire, so it moves no cell and changes
@@ -431,11 +450,10 @@ no route.
 Dropping the write at the drain instead, with a changed bit in each
 write-back entry, takes the flag out of the forwarding match. That form does
 not fit the instance limit. The flag costs what it costs here, at least 244
-instances with one gate for each old pointer bit (release 1.0's patch took
-283), and synthesis of the entry state and the drain gate alone gives 60
-instances (a flip-flop, an AO222, an inverter, an AND2 and an AO21 for each
-of the 12 entries). With the two flag registers that makes at least 306
-against the limit of 300.
+instances with one gate for each old pointer bit, and synthesis of the entry
+state and the drain gate alone gives 60 instances (a flip-flop, an AO222, an
+inverter, an AND2 and an AO21 for each of the 12 entries), which with two
+flag registers makes at least 306 against the limit of 300.
 
 .. list-table::
    :header-rows: 1
@@ -443,17 +461,17 @@ against the limit of 300.
    * - Part of the change
      - Instances
    * - Old pointer bits recovered from the merge's cone
-     - 128
-   * - Summaries, compares and flags, two rows
-     - 147
-   * - Inverters for the planes and for the flag's readers
-     - 14
+     - COUNT_CONE
+   * - Summaries, compares and flags, four pixels
+     - COUNT_ROWS
+   * - Inverters for the planes and for the flags' readers
+     - COUNT_INV
    * - Flag registers
-     - 2
-   * - Buffers at long taps
-     - 7, the room left under 300 less two kept for hold
+     - 4
+   * - Buffers at taps
+     - COUNT_TAPS, the room left under 300 less two kept for hold
 
-The count is the eleventh build's, from the patch script and the stage.
+The count is from the patch script and the stage in BUILD_NAME.
 
 Verification
 ------------

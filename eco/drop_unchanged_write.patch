@@ -4,7 +4,7 @@
    reg  [3:0]  fl_covered;
    reg  [11:0] fl_planes;
    reg  [1:0]  fl_split;
-+  reg  [1:0]  fl_changed;
++  reg  [3:0]  fl_changed;
    reg  [7:0]  fl_color_hit;
    reg  [47:0] fl_color_entry;
  
@@ -16,8 +16,8 @@
  
 -  // every row with coverage writes its map back
 -  wire [1:0] fl_enqueue = fl_active;
-+  // only a row whose map changed writes it back
-+  wire [1:0] fl_enqueue = fl_changed;
++  // only a row with a changed pixel writes its map back
++  wire [1:0] fl_enqueue = {fl_changed[3] | fl_changed[2], fl_changed[1] | fl_changed[0]};
  
    wire [9:0] ma_position = {ma_index_entry, ma_y[1:0], ma_x[1:0]};
    wire [9:0] ms_position = {ms_index_entry, ms_y[1:0], ms_x[1:0]};
@@ -25,8 +25,8 @@
    wire [2:0]  odd_plane1;
    wire        split0;
    wire        split1;
-+  wire        changed0;
-+  wire        changed1;
++  wire [1:0]  changed0;
++  wire [1:0]  changed1;
  
    fpa_map_merge merge_top (
      .old_map(current0),
@@ -66,7 +66,7 @@
    output wire [2:0]  odd_plane,
 -  output wire        split
 +  output wire        split,
-+  output wire        changed
++  output wire [1:0]  changed
  );
  
    function [2:0] lowest_free;
@@ -99,8 +99,8 @@
 +
 +  // the old pointers are compared with the plane bit by bit, not new_map with old_map,
 +  // so that only the late plane select follows the merge
-+  wire even_changed = even_ones[3] | (|(even_ones[2:0] & ~even_plane)) | (|(even_zeros & even_plane));
-+  wire odd_changed = odd_ones[3] | (|(odd_ones[2:0] & ~odd_plane)) | (|(odd_zeros & odd_plane));
-+  assign changed = even_changed | odd_changed;
++  // one flag for each pixel, so that the row's OR follows the flag register
++  assign changed[0] = even_ones[3] | (|(even_ones[2:0] & ~even_plane)) | (|(even_zeros & even_plane));
++  assign changed[1] = odd_ones[3] | (|(odd_ones[2:0] & ~odd_plane)) | (|(odd_zeros & odd_plane));
 +
  endmodule

@@ -267,11 +267,23 @@ def main():
     functions = liberty_functions(liberty_folder)
     base = Netlist(base_path)
     eco = Netlist(eco_path)
+    # each line: the new registers, then after a colon the base registers
+    # that they stand for, in the same order
     replaced = {}
+    groups = []
     for line in open(map_path):
         words = line.split('#')[0].split()
-        if words:
-            replaced[words[0]] = words[1:]
+        if not words:
+            continue
+        if ':' not in words or words.count(':') != 1:
+            raise SystemExit('map line without one colon: %s' % line.strip())
+        news = words[:words.index(':')]
+        sources = words[words.index(':') + 1:]
+        if len(news) != len(sources) or not news:
+            raise SystemExit('map line with %d new and %d base registers' % (len(news), len(sources)))
+        for new, source in zip(news, sources):
+            replaced[new] = [source]
+        groups.append((news, sources))
 
     def endpoints(netlist):
         points = {}
@@ -614,22 +626,27 @@ def main():
             out.write('module fpa_changed_row (\n'
                       '  input  wire [63:0] pointers,\n'
                       '  input  wire [7:0]  even_coverage,\n'
+                      '  input  wire [7:0]  even_coverage_n,\n'
                       '  input  wire [7:0]  odd_coverage,\n'
+                      '  input  wire [7:0]  odd_coverage_n,\n'
                       '  input  wire [2:0]  even_plane,\n'
                       '  input  wire [2:0]  even_plane_n,\n'
                       '  input  wire [2:0]  odd_plane,\n'
                       '  input  wire [2:0]  odd_plane_n,\n'
-                      '  output wire        changed\n'
+                      '  output wire        even_changed,\n'
+                      '  output wire        odd_changed\n'
                       ');\n\n'
-                      '  fpa_changed_patch patch (\n'
-                      "    .pointers(pointers ^ 64'h%016x),\n"
+                      "  fpa_changed_patch #(.INVERTED(64'h%016x)) patch (\n"
+                      '    .pointers(pointers),\n'
                       '    .even_coverage(even_coverage),\n'
+                      '    .even_coverage_n(even_coverage_n),\n'
                       '    .odd_coverage(odd_coverage),\n'
+                      '    .odd_coverage_n(odd_coverage_n),\n'
                       '    .even_plane(even_plane),\n'
                       '    .even_plane_n(even_plane_n),\n'
                       '    .odd_plane(odd_plane),\n'
                       '    .odd_plane_n(odd_plane_n),\n'
-                      '    .changed(changed)\n'
+                      '    .changed({odd_changed, even_changed})\n'
                       '  );\n\n'
                       'endmodule\n' % mask)
         libraries = os.environ['PATCH_LIBS'].split()
@@ -658,10 +675,14 @@ def main():
         for sample in range(8):
             for side, pixel in (('even', 0), ('odd', 1)):
                 coverage_register = register('allocator.mr_coverage[%d]' % (16 * row + 8 * pixel + sample))
-                ports['%s_coverage[%d]' % (side, sample)] = exact(MASK ^ base_values[output_of(coverage_register)],
-                                                                  output_of(coverage_register))
-        # each plane bit is read at its root, ahead of the base's buffers
-        # and the last inverter, and the patch makes the other polarity there
+                # made only if the mapped patch reads it
+                ports['%s_coverage[%d]' % (side, sample)] = (
+                    lambda net=output_of(coverage_register): exact(MASK ^ base_values[net], net))
+                ports['%s_coverage_n[%d]' % (side, sample)] = ('old', output_of(coverage_register))
+        # each plane bit is read at its root, ahead of the base's buffers and
+        # its last inverter, and the patch makes the other polarity there:
+        # the routed base has repair buffers between the root and that
+        # inverter
         for bit in range(3):
             for side, offset in (('even', 0), ('odd', 3)):
                 plane = through_buffers(input_of(register('allocator.fl_planes[%d]' % (6 * row + offset + bit))))
@@ -672,8 +693,9 @@ def main():
                 add_cell('INVx1_ASAP7_75t_R', [['A', ('old', root)], ['Y', other]])
                 ports['%s_plane[%d]' % (side, bit)] = other if ends_inverted else ('old', root)
                 ports['%s_plane_n[%d]' % (side, bit)] = ('old', root) if ends_inverted else other
-        output = fresh_net()
-        ports['changed'] = output
+        flags = [fresh_net(), fresh_net()]
+        ports['even_changed'] = flags[0]
+        ports['odd_changed'] = flags[1]
         internal = {}
         patch = row_patch(row, inverted)
         print('row %d: %d pointer inputs taken inverted, %d patch cells' % (row, sum(inverted), len(patch.cells)))
@@ -681,13 +703,16 @@ def main():
             connections = []
             for pin, net in sorted(pins.items()):
                 if net in ports:
+                    if callable(ports[net]):
+                        ports[net] = ports[net]()
                     connections.append([pin, ports[net]])
                 else:
                     if net not in internal:
                         internal[net] = fresh_net()
                     connections.append([pin, internal[net]])
             add_cell(cell, connections)
-        patch_outputs['allocator.fl_changed[%d]$_DFF_P_' % row] = output
+        for pixel in range(2):
+            patch_outputs['allocator.fl_changed[%d]$_DFF_P_' % (2 * row + pixel)] = flags[pixel]
 
     registers = []
     for name in new_registers:
@@ -705,11 +730,13 @@ def main():
 
     # the base's readers of each OR
     # Each source register's output reaches its readers directly, through
-    # buffers, or through inverters; the reader sees it true or inverted.
+    # buffers, or through inverters; the reader sees it true or inverted. A
+    # reader of the OR alone then reads, in each pin, the new register that
+    # stands for the source of that pin.
     rewires = []
     inverted_outputs = {}
-    for register, sources in replaced.items():
-        output = drive(eco.cells[register][1]['QN'])
+    for news, sources in groups:
+        outputs_of = {source: (new, drive(eco.cells[new][1]['QN'])) for new, source in zip(news, sources)}
         literals = {}
         for source in sources:
             stack = [(base.cells[source][1]['QN'], True)]
@@ -741,6 +768,7 @@ def main():
             if len(outputs[True]) != 1:
                 continue
             for pin, (source, inverted) in sorted(read.items()):
+                register, output = outputs_of[source]
                 if inverted:
                     new_source = output
                 else:

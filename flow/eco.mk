@@ -1,6 +1,6 @@
 # functional ECO on the routed base
 
-.PHONY: eco-rtl eco-synth eco-patch eco-function eco-swap eco-final eco-patch-fault macros-eco macros-eco-fault scan-sim-eco
+.PHONY: eco-rtl eco-synth eco-patch eco-function eco-swap eco-final eco-patch-fault eco-taps-fault macros-eco macros-eco-fault scan-sim-eco
 
 ECO := build/eco
 ECO_RTL := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL))
@@ -112,5 +112,12 @@ eco-patch-fault:
 	test ! -d build/eco_fault/rtl
 
 # scan shift through every chain of the ECO's final netlist
+# the tap guard on a planted buffer at a new register's clock and scan enable
+eco-taps-fault: $(ECO)/5_eco_function.odb
+	ECO_PLACED_DB=$(ECO)/5_1_eco_placed.odb $(OPENROAD) -exit -no_init tests/eco/tap_guard_fault.tcl \
+	  > $(ECO)/logs/taps_fault.log; test $$? -eq 1
+	grep -q "^guard stopped on the planted CLK tap: tap buffer planted_tap_CLK stands on the clock net" $(ECO)/logs/taps_fault.log
+	grep -q "^guard stopped on the planted SE tap: tap buffer planted_tap_SE drives" $(ECO)/logs/taps_fault.log
+
 scan-sim-eco: $(ECO)/6_final.odb $(ECO)/scan_chains.txt
 	BUILD=$(ECO) FLOW_HOME=$(FLOW_HOME) ORFS_VARS=$(ORFS_VARS) OPENROAD=$(OPENROAD) tests/scan/run.sh $< final

@@ -81,6 +81,21 @@ proc source_net {source} {
 
 # patch from the two netlists
 source $::env(ECO_PATCH)
+source flow/eco_taps.tcl
+
+# slack through each base pin that the patch reads, before it loads them
+set base_slack {}
+foreach {name master connections} $patch_cells {
+  foreach connection $connections {
+    lassign [lindex $connection 1] kind what driver_name driver_pin
+    if {$kind eq "old" && $what eq "pin"} {
+      set pin_name "[[find_inst $driver_name] getName]/$driver_pin"
+      if {![dict exists $base_slack $pin_name]} {
+        dict set base_slack $pin_name [through_slack $pin_name]
+      }
+    }
+  }
+}
 set added {}
 foreach {name master connections} $patch_cells {
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -99,7 +114,9 @@ foreach {name master connections} $patch_cells {
 # takes the strongest scan flop in the neighbour's Vt.
 set neighbours {
   {allocator.fl_changed[0]$_DFF_P_} {allocator.fl_planes[0]$_DFF_P_}
-  {allocator.fl_changed[1]$_DFF_P_} {allocator.fl_planes[6]$_DFF_P_}
+  {allocator.fl_changed[1]$_DFF_P_} {allocator.fl_planes[3]$_DFF_P_}
+  {allocator.fl_changed[2]$_DFF_P_} {allocator.fl_planes[6]$_DFF_P_}
+  {allocator.fl_changed[3]$_DFF_P_} {allocator.fl_planes[9]$_DFF_P_}
 }
 
 proc clock_gate_of {net} {
@@ -451,10 +468,15 @@ foreach line $leaf_choices {
   puts $line
 }
 
-# buffers at long taps
-# A base net that the patch reads gets a buffer at its driver when its new
-# wire would be long, so that the loop's own net keeps its load; the
-# longest go first while the instance limit leaves room.
+# buffers at taps
+# A base net that the patch reads gets a buffer at its driver where the
+# base's own paths through that driver have under 30 ps, so that the loop's
+# net keeps its load, the worst first, and then where its new wire would be
+# long, the longest first, while the instance limit leaves room for two hold
+# buffers. The plane's nets get none, since a buffer there delays the flag.
+# Clock and scan enable pins of the new registers are no taps: their nets
+# belong to the frozen tree and the scan enable's own buffering.
+set critical_tap 30.0
 set long_tap [expr {20 * [$block getDbUnitsPerMicron]}]
 set tap_buffer [$db findMaster BUFx2_ASAP7_75t_SL]
 set tap_buffers {}
@@ -462,6 +484,7 @@ set tapped {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    if {$inst in $new_registers && [[$iterm getMTerm] getName] in {CLK SE}} continue
     if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial]} {
       set driver [driver_of $net]
       if {$driver ne "NULL" && [$driver getInst] ni $added} {
@@ -470,8 +493,9 @@ foreach inst $added {
     }
   }
 }
+set plane_nets [plane_nets $block]
 set longest 0
-set long_taps {}
+set candidates {}
 dict for {net loads} $tapped {
   set driver [driver_of $net]
   lassign [pin_center $driver] x y
@@ -481,24 +505,32 @@ dict for {net loads} $tapped {
     set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
   }
   set longest [expr {max($longest, $far)}]
-  if {$far > $long_tap} {
-    lappend long_taps [list $far $net $x $y]
+  if {$net in $plane_nets} continue
+  set pin_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  set slack [expr {[dict exists $base_slack $pin_name] ? [dict get $base_slack $pin_name] : "inf"}]
+  if {$slack < $critical_tap} {
+    lappend candidates [list 0 $slack $far $net $x $y]
+  } elseif {$far > $long_tap} {
+    lappend candidates [list 1 [expr {-$far}] $far $net $x $y]
   }
 }
-# the longest first, while the instance limit leaves room, two kept for hold
+set critical_count 0
+set long_count 0
 set unbuffered 0
-foreach tap [lsort -real -decreasing -index 0 $long_taps] {
-  lassign $tap far net x y
+foreach tap [lsort -integer -increasing -index 0 [lsort -real -increasing -index 1 $candidates]] {
+  lassign $tap rule order far net x y
   set loads [dict get $tapped $net]
   set driver [driver_of $net]
+  set reason [expr {$rule == 0 ? [format "%.1f ps through its driver" $order] : "long"}]
   if {[llength $added] + 1 > 298} {
-    puts [format "long tap left unbuffered: %s from %s, %.1f um" [$net getName] [[$driver getInst] getName] \
-      [expr {$far / [$block getDbUnitsPerMicron]}]]
+    puts [format "tap left unbuffered (%s): %s from %s, %.1f um" $reason [$net getName] \
+      [[$driver getInst] getName] [expr {$far / [$block getDbUnitsPerMicron]}]]
     incr unbuffered
     continue
   }
-  puts [format "long tap: %s from %s, %.1f um to its farthest new load" [$net getName] \
+  puts [format "tap buffered (%s): %s from %s, %.1f um to its farthest new load" $reason [$net getName] \
     [[$driver getInst] getName] [expr {$far / [$block getDbUnitsPerMicron]}]]
+  incr [expr {$rule == 0 ? "critical_count" : "long_count"}]
   set name eco_tap_[expr {[llength $tap_buffers] + 1}]
   set buffer [odb::dbInst_create $block $tap_buffer $name]
   set output [odb::dbNet_create $block ${name}_net]
@@ -513,8 +545,10 @@ foreach tap [lsort -real -decreasing -index 0 $long_taps] {
   lappend tap_buffers $buffer
   lappend added $buffer
 }
-set tap_summary [format "taps: %d base nets read, longest new wire %.1f um, %d longer than 20 um, %d buffered" \
-  [dict size $tapped] [expr {$longest / [$block getDbUnitsPerMicron]}] [llength $long_taps] [llength $tap_buffers]]
+tap_guard $tap_buffers $new_registers
+set tap_summary [format "taps: %d base nets read, longest new wire %.1f um, %d buffered (%d under %.0f ps, %d long), %d left" \
+  [dict size $tapped] [expr {$longest / [$block getDbUnitsPerMicron]}] [llength $tap_buffers] $critical_count \
+  $critical_tap $long_count $unbuffered]
 puts $tap_summary
 if {[llength $added] > 300} {
   error "[llength $added] cells added, more than the 300 that the change may add"
@@ -563,6 +597,38 @@ foreach inst $new_registers {
   }
 }
 refresh_nets [concat $added $rewired_cells]
+
+# Vt swaps of the tapped drivers
+# A base gate whose net the patch reads drives the new wire and gates as
+# well as its own loads. Where the base's paths through it had under 60 ps
+# at SS, it takes its SLVT twin in place, the worst first, while hold at
+# both corners keeps its guard. Outline and pins stay, so no cell moves.
+set swap_below 60.0
+set hold_guard [expr {min(2.0, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene BC] min]])}]
+set driver_swaps {}
+set swap_undone 0
+foreach {pin_name slack} [lsort -stride 2 -index 1 -real $base_slack] {
+  if {$slack >= $swap_below} break
+  set inst [$block findInst [lindex [split $pin_name /] 0]]
+  if {$inst eq "NULL"} continue
+  set twin [slvt_twin $inst]
+  if {$twin eq "NULL"} continue
+  set master [$inst getMaster]
+  $inst swapMaster $twin
+  set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene BC] min]],
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene WC] min]])}]
+  if {$hold < $hold_guard} {
+    $inst swapMaster $master
+    incr swap_undone
+    continue
+  }
+  lappend driver_swaps [$inst getName]
+  # the routing round then keeps it locked in place with its wires
+  dict set ::eco_cells [$inst getName] [list [$twin getName] {*}[$inst getLocation]]
+}
+set swap_summary [format "tapped drivers to SLVT: %d (base slack under %.0f ps), %d undone for hold" \
+  [llength $driver_swaps] $swap_below $swap_undone]
+puts $swap_summary
 
 proc report_new_paths {label} {
   set worst {}
@@ -613,6 +679,9 @@ foreach iterm $capture_pins {
   }
 }
 set repaired_timing [report_new_paths "new paths, estimated after hold repair ($hold_added buffers)"]
+if {[llength $added] > 300} {
+  error "[llength $added] cells added with the hold buffers, more than the 300 that the change may add"
+}
 
 # placed database
 # The new cells are legalised here with every base cell locked, so that the
@@ -636,6 +705,19 @@ foreach inst $locked {
 check_placement
 refresh_nets $added
 set legal_timing [report_new_paths "new paths, estimated after legalisation"]
+proc register_slacks {label} {
+  set lines {}
+  foreach inst $::new_registers {
+    lappend lines [format "%s %s: D %.1f, Q %.1f ps at SS" $label [$inst getName] \
+      [worst_slack -to [$inst findITerm D] max WC] [worst_slack -from [$inst findITerm CLK] max WC]]
+  }
+  puts [join $lines \n]
+  return [join $lines \n]
+}
+set legal_registers [register_slacks "placed"]
+set legal_corners [report_corners "after legalisation, estimated"]
+report_checks -path_delay max -scenes WC -group_path_count 40 -endpoint_path_count 1 -format end \
+  > $reports/eco_function_ends_placed.rpt
 write_stage 5_1_eco_placed.odb
 set listing [open $::env(BUILD)/scan_chains.txt.tmp w]
 puts $listing [join $chain_list \n]
@@ -646,10 +728,13 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
   puts $summary $before
   puts $summary $patch_summary
   puts $summary $tap_summary
+  puts $summary $swap_summary
   puts $summary [join $leaf_choices \n]
   puts $summary $placed_timing
   puts $summary $repaired_timing
   puts $summary $legal_timing
+  puts $summary $legal_registers
+  puts $summary $legal_corners
   puts $summary "not routed: ECO_ROUTE=0"
   close $summary
   puts [read [open $reports/eco_function.txt]]
@@ -680,18 +765,21 @@ foreach corner {WC BC} {
 }
 set after [report_corners "after the ECO, extracted"]
 set routed_timing [report_new_paths "new paths, extracted"]
+set routed_registers [register_slacks "extracted"]
 
 set summary [open $reports/eco_function.txt w]
 puts $summary $before
 puts $summary $patch_summary
 puts $summary "cells: [llength $added] added, $moved of $base_cells base cells moved, [llength $removed] removed"
 puts $summary $tap_summary
+puts $summary $swap_summary
 puts $summary [join $leaf_choices \n]
 puts $summary $placed_timing
 puts $summary $repaired_timing
 puts $summary $legal_timing
 puts $summary $routed
 puts $summary $routed_timing
+puts $summary $routed_registers
 puts $summary $after
 close $summary
 

@@ -55,7 +55,7 @@ start = "build/fpa/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["allocator.fl_changed*"]
-reason = "the change goes into the routed base as an ECO, which places its new cells with every base cell and macro locked; signals route no higher than M7, so the straps on M8 and M9 and the vias down to M7 are the power grid alone; the two flops of the change join the clock leaves of base allocator registers, so the tree gains two sinks and nothing else"
+reason = "the change goes into the routed base as an ECO, which places its new cells with every base cell and macro locked; signals route no higher than M7, so the straps on M8 and M9 and the vias down to M7 are the power grid alone; the four flops of the change, one for each pixel of the two rows, join the clock leaves of base allocator registers, so the tree gains four sinks and nothing else"
 
 # instances added or moved by the change
 [[goal]]

@@ -87,6 +87,7 @@ eco_step() {
 
 # own checks on the ECO
 step eco_patch_fault make eco-patch-fault
+eco_step eco_taps_fault make eco-taps-fault
 step eco_four_state env FOUR_STATE_RTL="$eco/rtl" tests/four_state/run.sh
 eco_step eco_scan_shift make scan-sim-eco THREADS="$threads"
 eco_step eco_cells env TARGET_DB="$eco/6_final.odb" openroad -exit -no_init tests/targets/check_cells.tcl
