@@ -494,6 +494,39 @@ foreach inst $added {
   }
 }
 set plane_nets [plane_nets $block]
+
+# taps behind the base's own buffers
+# Where a tapped gate's net already feeds a repair buffer of the base, the
+# new loads move to that buffer's output, the strongest if there are
+# several, so that the gate, often a weak one on the loop, keeps its load.
+# The plane's nets stay where they are, since the buffer would delay the
+# flag.
+set behind_buffers 0
+foreach net [dict keys $tapped] {
+  if {$net in $plane_nets} continue
+  set driver [driver_of $net]
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set best NULL
+  set best_drive 0
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {$cell in $added || ![$iterm isInputSignal]} continue
+    if {[regexp {^BUFx([0-9]+)} [[$cell getMaster] getName] -> drive] && $drive > $best_drive} {
+      set best $cell
+      set best_drive $drive
+    }
+  }
+  if {$best eq "NULL"} continue
+  set output [[$best findITerm Y] getNet]
+  foreach iterm [dict get $tapped $net] {
+    $iterm disconnect
+    $iterm connect $output
+    dict lappend tapped $output $iterm
+  }
+  dict unset tapped $net
+  incr behind_buffers
+}
+puts "taps moved behind a base buffer: $behind_buffers"
 set longest 0
 set candidates {}
 dict for {net loads} $tapped {
