@@ -108,10 +108,11 @@ foreach {name master connections} $patch_cells {
 
 # new registers
 # Each joins the clock leaf, scan enable and scan chain of a base register of
-# the same row and clock gate: a plane register of its row, which stands by
-# the plane logic that the flag register's input comes from. The flag drives
-# the forwarding match and the write-back buffer 40 to 50 um away, so it
-# takes the strongest scan flop in the neighbour's Vt.
+# the same pixel and clock gate: its plane register, which stands by the
+# plane logic that the flag register's input comes from. The flag drives
+# the forwarding match and the write-back buffer 40 to 50 um away, and its
+# input comes at the end of the loop, so it takes the strongest SLVT scan
+# flop, whose setup time is the shortest.
 set neighbours {
   {allocator.fl_changed[0]$_DFF_P_} {allocator.fl_planes[0]$_DFF_P_}
   {allocator.fl_changed[1]$_DFF_P_} {allocator.fl_planes[3]$_DFF_P_}
@@ -154,7 +155,7 @@ foreach {name master connections} $patch_registers {
   if {[clock_gate_of $clock_net] ne [db_name $gate]} {
     error "$name is clocked by $gate, its neighbour [$neighbour getName] by [clock_gate_of $clock_net]"
   }
-  regsub {^SDFHx[0-9]+} [[$neighbour getMaster] getName] SDFHx4 strong
+  set strong [$db findMaster SDFHx4_ASAP7_75t_SL]
   set inst [odb::dbInst_create $block [$db findMaster $strong] [db_name $name]]
   foreach connection $connections {
     lassign $connection pin source
