@@ -215,3 +215,50 @@ again, and the column names the run record that holds their result.
        simulation, ``test=config`` and ``test=miss`` on both revisions
      - Passes (ECO, eleventh build): ``goals`` with 298 of 300, ``frozen``, the scan shift
        simulation (chain 7 of 863 flops), bench 15 of 15.
+   * - Later, in the review of the ECO's fourth form. The plan's text formed "any covered sample
+       holds a one" from recovered bits in which an uncovered sample reads as one, which sets the
+       flag of every pixel with an uncovered sample (128 of 256 cases wrong at one sample).
+     - serious
+     - The one-term takes each recovered bit under its sample's coverage, and only the zero-term
+       relies on the uncovered bit reading as one. The patch did so already; the plan's text now
+       says it.
+     - Sign-off ``equiv``, the patch script's random simulation of both netlists, the bank-write
+       check on the ECO revision
+     - RESULT_EQUIV
+   * - Later, in the review of the ECO's fourth form. The flag path had no budget, and a tap buffer
+       chosen by the base's slack delays the flag's own inputs, while the plane's root takes the
+       new loads unbuffered.
+     - serious
+     - The placement trials measured each choice: the plane is read at its root with a patch
+       inverter, tapped loop gates under 60 ps go to SLVT, and taps move behind the base's own
+       repair buffers instead of taking new ones. The plan gives the flag's figures.
+     - Placement trials and the routed ECO (run record "Functional ECO: a flag for each pixel"),
+       sign-off ``slack``
+     - RESULT_SLACK
+   * - Later, in the review of the ECO's fourth form. The count table held no figures, and the
+       drain-side form's sum read 306 without its two flag registers.
+     - minor
+     - The plan gives the counts of the routed ECO, and the sum with two flag registers.
+     - Sign-off ``goals`` (``cells_added_or_moved``)
+     - RESULT_GOALS
+   * - Later, in the review of the ECO's fourth form. A flag register's scan input comes straight
+       from its plane register, which may be clocked earlier, and four such paths need hold room.
+     - minor
+     - The stage's hold repair covers each new register's scan input and the next register's,
+       and stops if the instances then pass 300.
+     - Sign-off ``slack`` (hold in shift mode at SS and FF), the ECO's scan shift simulation
+     - RESULT_HOLD
+   * - Later, in the review of the ECO's fourth form. Chain 7 grows to 865 flip-flops against 860
+       and 861, which breaks the base's rule that chains differ by at most one.
+     - minor
+     - The plan states that the rule holds for the base alone, since the ECO may not restitch
+       its chains.
+     - The ECO's scan shift simulation, which takes each chain's length from the ECO's own list
+     - RESULT_SCAN
+   * - Later, in the review of the ECO's fourth form. The requirements estimate two flip-flops, and
+       the plan uses four without a reason.
+     - minor
+     - The plan gives the reason: the row's OR moves behind the registers, into the base's own
+       gate.
+     - Sign-off ``frozen`` (clock tree with the four new sinks)
+     - RESULT_FROZEN

@@ -155,7 +155,7 @@ foreach {name master connections} $patch_registers {
   if {[clock_gate_of $clock_net] ne [db_name $gate]} {
     error "$name is clocked by $gate, its neighbour [$neighbour getName] by [clock_gate_of $clock_net]"
   }
-  set strong [$db findMaster SDFHx4_ASAP7_75t_SL]
+  set strong SDFHx4_ASAP7_75t_SL
   set inst [odb::dbInst_create $block [$db findMaster $strong] [db_name $name]]
   foreach connection $connections {
     lassign $connection pin source
