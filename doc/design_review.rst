@@ -224,7 +224,8 @@ again, and the column names the run record that holds their result.
        says it.
      - Sign-off ``equiv``, the patch script's random simulation of both netlists, the bank-write
        check on the ECO revision
-     - RESULT_EQUIV
+     - Passes (ECO, twelfth build): ``equiv`` 6 of 6, the patch script's check with 0 differing
+       register inputs at two seeds, 2,114 bank writes on the workload against 8,260.
    * - Later, in the review of the ECO's fourth form. The flag path had no budget, and a tap buffer
        chosen by the base's slack delays the flag's own inputs, while the plane's root takes the
        new loads unbuffered.
@@ -234,31 +235,33 @@ again, and the column names the run record that holds their result.
        repair buffers instead of taking new ones. The plan gives the flag's figures.
      - Placement trials and the routed ECO (run record "Functional ECO: a flag for each pixel"),
        sign-off ``slack``
-     - RESULT_SLACK
+     - Passes (ECO, twelfth build): setup +5.2 ps at SS; the flags had +7.2 to +31.9 ps after
+       extraction, and row 1's odd pixel -3.2 ps before the Vt swaps.
    * - Later, in the review of the ECO's fourth form. The count table held no figures, and the
        drain-side form's sum read 306 without its two flag registers.
      - minor
      - The plan gives the counts of the routed ECO, and the sum with two flag registers.
      - Sign-off ``goals`` (``cells_added_or_moved``)
-     - RESULT_GOALS
+     - Passes (ECO, twelfth build): ``goals`` with 299 of 300.
    * - Later, in the review of the ECO's fourth form. A flag register's scan input comes straight
        from its plane register, which may be clocked earlier, and four such paths need hold room.
      - minor
      - The stage's hold repair covers each new register's scan input and the next register's,
        and stops if the instances then pass 300.
      - Sign-off ``slack`` (hold in shift mode at SS and FF), the ECO's scan shift simulation
-     - RESULT_HOLD
+     - Passes (ECO, twelfth build): hold +10.5 ps at SS and +2.9 ps at FF in both modes, no hold
+       buffer needed, the scan shift simulation of 16 chains.
    * - Later, in the review of the ECO's fourth form. Chain 7 grows to 865 flip-flops against 860
        and 861, which breaks the base's rule that chains differ by at most one.
      - minor
      - The plan states that the rule holds for the base alone, since the ECO may not restitch
        its chains.
      - The ECO's scan shift simulation, which takes each chain's length from the ECO's own list
-     - RESULT_SCAN
+     - Passes (ECO, twelfth build): scan shift through 16 chains, 13,778 flops, chain 7 of 865.
    * - Later, in the review of the ECO's fourth form. The requirements estimate two flip-flops, and
        the plan uses four without a reason.
      - minor
      - The plan gives the reason: the row's OR moves behind the registers, into the base's own
        gate.
      - Sign-off ``frozen`` (clock tree with the four new sinks)
-     - RESULT_FROZEN
+     - Passes (ECO, twelfth build): ``frozen`` 10 of 10 with the four new sinks allowed.

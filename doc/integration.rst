@@ -383,43 +383,42 @@ grid.
    * - Base
      - The frozen RTL (commit 4070049)
      - Signed off: ``SIGNOFF PASS`` from one clean-checkout ``make
-       signoff`` (ninth build), and with ``--release`` at release 1.0.
-       Views written and checked
+       signoff`` (ninth build), again in the eleventh and twelfth builds,
+       and with ``--release`` at releases 1.0, 1.1 and 1.2. Views written
+       and checked
    * - ECO
      - The allocator drops the index-map bank write of a row whose merge
-       changed no pointer. Two flip-flops (``allocator.fl_changed[1:0]``)
-       hold, for each row, whether any pointer changed, and take the place
-       of the row's coverage OR as the write-back enqueue. The change is
-       289 gates and 7 buffers in the allocator, and 77 base cells swapped
-       to SLVT in place
-     - Not signed off. Routed with no DRC or LVS error, equivalent to the
-       patched RTL, frozen items and macros unchanged, no pin over a slew
-       or load limit, 298 instances added and none moved (eleventh build).
-       Setup at SS misses by 46.9 ps into the change flag and on fl_map
-       paths behind the loop gates that its taps load. Views written and
-       checked
+       changed no pointer. Four flip-flops (``allocator.fl_changed[3:0]``)
+       hold, for each pixel of the two rows, whether any pointer changed,
+       and take the place of the pixels' coverage registers in the gates
+       that form the row's write-back enqueue. The change is 295 gates in
+       the allocator, and 56 base cells swapped to SLVT in place
+     - Signed off: ``SIGNOFF PASS`` in the twelfth build's ``make
+       signoff`` and with ``--release`` at release 1.2. Routed with no DRC
+       or LVS error, equivalent to the patched RTL, frozen items and
+       macros unchanged, 299 instances added and none moved, setup +5.2 ps
+       at SS and hold +2.9 ps at FF. Views written and checked
 
 The ECO is applied as a script on the routed base database. It adds at most
 300 instances or moves, places each new cell by the base gates that it reads
 or at the mean of its pins, swaps cells to SLVT without moving them, and
 routes only the changed nets. Each new flip-flop takes the clock leaf and
-scan enable of an FL register near it and the chain position of a base
-register of the same row. Both join chain 7, which grows to 863 flip-flops
+scan enable of an FL register near it and the chain position of the plane
+register of its pixel. All four join chain 7, which grows to 865 flip-flops
 and still inverts, and every other chain is the base's. The base's pins,
 macros, clock tree and the grid on M8 and M9 stay as they are, and the ECO's
 abstract has the base's 1502 pins over the same outline. Its netlist,
-parasitics and timing models differ from the base's, and its timing models
-carry the setup miss above. ``make views-eco`` in the eleventh build
-printed:
+parasitics and timing models differ from the base's. ``make views-eco`` in
+the twelfth build printed:
 
 .. code-block:: text
 
    PASS fpa.gds: top cell fpa, 222.048 x 170.910 um
    PASS fpa.lef: 1502 pins for 1502 ports, outline 0 0 222.048 170.91 obstructed on 15 layers
-   PASS fpa_ss.spef: 89943 nets written of 89945 signal nets; 2 with one pin and no wire left out
+   PASS fpa_ss.spef: 89944 nets written of 89946 signal nets; 2 with one pin and no wire left out
    PASS fpa_ss.lib: 1502 pins, every signal port timed against clk
    PASS fpa_ff.lib: 1502 pins, every signal port timed against clk
    PASS fpa_func.sdc: port budgets of core_clk from lane_stage.la_record[259]$_DFF_P_/CLK
-   PASS fpa_shift.sdc: port budgets of scan_clk from index_banks.bank[1].data_q[53]$_DFF_P_/CLK
+   PASS fpa_shift.sdc: port budgets of scan_clk from blend_ports.keep[61]$_DFFE_PP_/CLK
 
 The ECO's port timing in its models was not tabulated.

@@ -397,8 +397,8 @@ The flags are the register-transfer change of the frozen RTL, made on the
 routed base netlist. Synthesis folded each old pointer bit of a covered
 sample into the merge's OR with the sample's coverage, so the patch recovers
 every such bit with one gate of the merge's own cone turned to the inverted
-coverage (128 gates, or an existing net where the base has one), in the
-polarity that costs least. From these a summary for each pixel is formed
+coverage (126 gates, and existing nets where the base has them), in the polarity
+that costs least. From these a summary for each pixel is formed
 without the plane: for each pointer bit, whether any covered sample holds a
 one, which takes each recovered bit under its sample's coverage, and whether
 any covered sample holds a zero, which needs no coverage term because an
@@ -424,15 +424,20 @@ row sets no dirty bit, as the interface specification states.
 The change's place is the allocator itself. A gate that reads only base nets
 stands on the base gate that shares most of its inputs, which for a turned
 gate is its original, and every other new cell stands at the mean of the pins
-that it connects. Each is legalised into the nearest free site. A base net
-that the patch reads gets a buffer at its driver where the base's own paths
-through that driver have less than 30 ps of setup slack at SS, the worst
-first, and then where its new wire would be longer than 20 um, the longest
-first, while the instance limit leaves room for two hold buffers. The
-plane's nets get no buffer, since it would delay the flag itself. The new
-registers' clock and scan enable nets are never taps, and the stage stops
-if a tap buffer would stand on one. Each flag register is an SDFHx4, for the
-40 to 50 um to the forwarding match, and stands by the gate that drives it.
+that it connects. Each is legalised into the nearest free site. The loop's
+gates are weak (AOI21x1 among them), so a tapped gate whose net already
+feeds a repair buffer of the base gives its new loads to that buffer's
+output, and a tapped gate whose paths in the base had less than 60 ps of
+setup slack at SS takes its SLVT twin in place, where hold keeps its guard.
+The plane's nets are read at their root instead, since a buffer there
+delays the flag itself. A base net that the patch reads then gets a buffer
+of its own where the base's paths through its driver have less than 30 ps,
+the worst first, and then where its new wire would be longer than 20 um,
+the longest first, while the instance limit leaves room for two hold
+buffers. The new registers' clock and scan enable nets are never taps, and
+the stage stops if a tap buffer would stand on one. Each flag register is an
+SDFHx4 in SLVT, for the 40 to 50 um to the forwarding match and the shortest
+setup time, and stands by the gate that drives it.
 It joins the scan chain of the plane register of its pixel, which is clocked
 by the same FL clock gate and stands by the plane logic, and the clock leaf
 of the register of that gate within 20 um whose clock comes latest. All FL
@@ -461,17 +466,25 @@ flag registers makes at least 306 against the limit of 300.
    * - Part of the change
      - Instances
    * - Old pointer bits recovered from the merge's cone
-     - COUNT_CONE
+     - 126
    * - Summaries, compares and flags, four pixels
-     - COUNT_ROWS
-   * - Inverters for the planes and for the flags' readers
-     - COUNT_INV
+     - 151
+   * - Inverters for the planes (12), the flags' readers (4) and the coverage (2)
+     - 18
    * - Flag registers
      - 4
    * - Buffers at taps
-     - COUNT_TAPS, the room left under 300 less two kept for hold
+     - 0, since one instance is left under 300 and two are kept for hold
 
-The count is from the patch script and the stage in BUILD_NAME.
+The count is the twelfth build's, from the patch script and the stage.
+
+The flag's budget is what the loop leaves after the plane's root, 40 to
+66 ps at SS in the placement trials, against 30 to 40 ps for the AOI22 and
+the NAND3 with their wires and up to 25 ps more for the patch inverter on
+one polarity. In the twelfth
+build the four flags had +31.9, +10.1, +7.2 and -3.2 ps of setup slack at SS
+after extraction, and the Vt swaps after routing left the block at +5.2 ps
+at sign-off, on an index-map bank read into ``fl_map``.
 
 Verification
 ------------

@@ -478,6 +478,42 @@ the row says otherwise.
      -
      - 0 in both
      - 12,656 base, 12,689 ECO
+   * - CI script on a clean clone (``.ci/run``, empty HOME, ``make ci THREADS=3``)
+     - bd0a07c
+     - 11 steps passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ECO's fourth form, placement trials on the twelfth build's routed base
+     - 90eb138, 148716a and copies of its stage script
+     - ECO placement, estimated
+     - +0.6 for the whole block (best of six); -55.6 in the first
+     - 0 in the best
+     -
+     -
+     -
+     -
+   * - Twelfth build: base from an empty folder at 19689af, then make signoff with the ECO's fourth form
+     - 19689af for the base, 4e127c6 for the ECO, bd0a07c for signoff/pending
+     - SIGNOFF PASS fpa (28 passed) and SIGNOFF PASS fpa_eco (29 passed)
+     - +5.6 base; +5.2 ECO (sign-off)
+     - 0 in both
+     - +2.9 base, +2.9 ECO at FF (sign-off)
+     -
+     - ECO 2,528 / 351 / 312 / 24 / 0 markers; sign-off DRC 0 in both
+     - 12,656 base, 12,689 ECO
+   * - Release 1.2: ``signoff run --release`` on both configurations
+     - 148716a (base) and e3ce6ec (ECO), twelfth build's folder
+     - SIGNOFF PASS fpa (29 passed); SIGNOFF PASS fpa_eco (30 passed)
+     - +5.6 base; +5.2 ECO (sign-off)
+     - 0 in both
+     - +2.9 base, +2.9 ECO at FF (sign-off)
+     -
+     - 0 in both
+     - 12,656 base, 12,689 ECO
 
 The records:
 
@@ -508,3 +544,5 @@ The records:
 * Functional ECO: the change flag beside the plane
 * Eleventh build: both revisions from an empty build folder
 * Release 1.1
+* Functional ECO: a flag for each pixel
+* Release 1.2

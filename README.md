@@ -15,47 +15,53 @@ specification, plan and integration notes are in doc/.
 
 Final database of the ninth build, 222.048 x 170.910 um (cells, macros and
 signal wires; index-map banks west, color banks east, in facing pairs around
-their pin channels); the eleventh build's base is the same database.
-runs/route/eco_cells.png shows the ECO's new cells over the allocator.
+their pin channels); the twelfth build's base is the same database.
+runs/route/eco_cells.png shows the twelfth build's ECO cells over the
+allocator.
 
 ## Status
 
-Release 1.1 (tag `v1.1`, run record "Release 1.1"). One `make signoff` from
-an empty build folder (eleventh build) built the base and then the ECO
-revision on it.
+Release 1.2 (tag `v1.2` on commit e3ce6ec, run record "Release 1.2"). Both
+revisions are signed off. The twelfth build made the base from an empty
+build folder at 19689af (release 1.1) with `make build/fpa/6_final.odb`,
+and then ran `make signoff` in that folder at 4e127c6 and bd0a07c, which
+rebuilt no base stage and built the ECO revision from its patched RTL to its
+sign-off (run record "Functional ECO: a flag for each pixel").
 
-**Base revision: signed off.** The eleventh build repeats release 1.0's base
-to the last figure and ends in `SIGNOFF PASS fpa: 27 passed`, with every own
+**Base revision: signed off.** The twelfth build repeats release 1.1's base
+to the last figure and ends in `SIGNOFF PASS fpa: 28 passed`, with every own
 check of the base and its fault passing and the views written;
 `signoff run signoff/fpa.toml --release` on that database ends in
 `SIGNOFF PASS fpa: 29 passed`, lock and record included.
 
-**ECO revision: not signed off.** The functional ECO (drop the index-map
-bank write of a row whose pointers did not change) is patched, placed and
-routed on the routed base by `make eco-function`: 298 instances added, none
-moved, 77 base cells swapped to SLVT in place, no DRC or LVS error,
-equivalent to the patched RTL, frozen items and macros unchanged, no pin
-over a slew or load limit, every own check and the views passing. Its
-sign-off misses setup at SS by 46.9 ps on 30 endpoints (TNS -0.397 ns),
-the one row left in signoff/pending. The change flag compares each pixel's
-old pointers with its new plane, and the plane ends the allocator loop, so
-its last three levels follow the loop's end; the form that takes the flag
-off the loop needs at least 306 instances against the limit of 300. This
-was the third well-founded attempt (run record "Functional ECO: the change
-flag beside the plane").
+**ECO revision: signed off.** The functional ECO (drop the index-map bank
+write of a row whose pointers did not change) is patched, placed and routed
+on the routed base by `make eco-function`: a change flag for each pixel
+(four flip-flops), compared with its new plane in two levels after the
+allocator loop, 299 instances added, none moved, 56 base cells swapped to
+SLVT in place. Its sign-off in the same `make signoff` ends in
+`SIGNOFF PASS fpa_eco: 29 passed` (setup +5.2 ps at SS, hold +2.9 ps at FF),
+and `signoff run signoff/fpa_eco.toml --release` ends in
+`SIGNOFF PASS fpa_eco: 30 passed`. signoff/pending is empty.
+
+Files changed since v1.1 (`git diff --stat v1.1`), none of them read by a
+base stage: the ECO's patch and its script (eco/), the ECO's stage
+(flow/eco_function.tcl, flow/eco_taps.tcl, flow/eco.mk), the tap guard's
+fault (tests/eco/), tests/signoff.sh, signoff/fpa_eco.toml (the [frozen]
+reason), signoff/pending, runs/ and the documents.
 
 ## Targets and results
 
 Base revision: the frozen RTL (commit 4070049), final database of the
-eleventh build (23d5ed9, identical in every figure to the ninth build's).
-ECO revision: the eleventh build, its ECO stages at 9ace5e1. Figures are
-from `signoff run` on each configuration in that build; runs/index.rst lists
-every run.
+twelfth build (19689af, identical in every figure to the ninth and eleventh
+builds'). ECO revision: the twelfth build, its ECO stages at 4e127c6.
+Figures are from `signoff run` on each configuration in that build;
+runs/index.rst lists every run.
 
 | Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | **-46.9 ps at SS** (30 endpoints, TNS -0.40 ns), +117.3, +174.7 ps |
-| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.6, +5.5, +2.9 ps |
+| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | +5.2, +117.5, +176.2 ps |
+| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.9 ps |
 | Slew at SS | 320 ps | pass | pass (worst 316.5 ps) |
 | Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | 32.3 ps at SS |
 | Clock-pin slew at TT | 60 ps | 56.7 ps | 56.7 ps |
@@ -64,12 +70,12 @@ every run.
 | Index-map bank writes on the workload | | 8,260 | 2,114 |
 | DRC, LVS | no violation | pass | pass |
 | Die area | <= 37,951 um2 | 37,950.2 um2 (222.048 x 170.910 um) | the same outline |
-| Cells | <= 100,000 | 88,711 placed (68,223 logic) | 89,009 placed (68,696 logic) |
-| Instances added or moved by the ECO | <= 300 | | 298 added, 0 moved |
+| Cells | <= 100,000 | 88,711 placed (68,223 logic) | 89,010 placed (68,686 logic) |
+| Instances added or moved by the ECO | <= 300 | | 299 added, 0 moved |
 | SLVT share | <= 35% | 15.5% | 15.8% |
 | Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | 4.00 |
 | Coverage | 90% of lines and branches | pass | pass |
-| Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the two new flip-flops) |
+| Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the four new flip-flops, 865) |
 
 Power figures are estimates on the typical-only SRAM model, whose power does
 not depend on writes, so the ECO's saving in the banks is not in them. The
@@ -83,24 +89,22 @@ Closed:
   its result, reference model, Murphi models, RTL and the self-checking
   testbench (all twelve runs pass in both revisions).
 - Flow from synthesis to GDS with its own checks; the routed rounds agree
-  with sign-off to 0.1 ps.
-- The base revision: SIGNOFF PASS from one `make signoff` in an empty build
-  folder, the record (`runs/signoff.csv`), every own check with its fault,
-  the hand-off views.
-- Both revisions from one `make signoff` in an empty build folder (eleventh
-  build), the ECO on that run's base.
-- The ECO's slew and load: no pin over a limit (77 pins and 414 ps in
-  release 1.0).
+  with sign-off to 0.1 ps on the base.
+- The base revision: SIGNOFF PASS in the twelfth build and with `--release`,
+  the record (`runs/signoff.csv`), every own check with its fault, the
+  hand-off views.
+- The ECO revision: SIGNOFF PASS in the twelfth build and with `--release`,
+  its fourth form after three well-founded attempts that missed setup at SS
+  (run records "Functional ECO: dropping unchanged index-map writes",
+  "Functional ECO: the change flag beside the plane" and "Functional ECO: a
+  flag for each pixel"). The ECO stage never buffers a new register's clock
+  or scan enable, and its guard stops on a planted one
+  (`make eco-taps-fault`).
 - Mutant survivors 99 and 107: each proved equivalent by proofs at the
   level of its own module, every proof's fault task failing as it must
   (run record "Mutant survivors of the frozen RTL").
 
-Open, in signoff/pending and the run records:
-- The ECO revision's setup at SS (-46.9 ps, 30 endpoints). Three
-  well-founded attempts have missed it: two placements in release 1.0, and
-  the flag's third form with its placement, tap buffers, clock leaf and Vt
-  swaps. What is left is listed in the run record "Functional ECO: the
-  change flag beside the plane".
+Open:
 - The sign-off's own mutant proof stops after about a minute, so 99 and 107
   still count as its survivors. Survivor 13 is killed by the project's
   bank-write check, which the sign-off bench may not carry because it looks
@@ -108,9 +112,11 @@ Open, in signoff/pending and the run records:
 - The fill clock gate's hold buffer, which only a neighbouring register
   needs, costs that gate's enable path 40.8 ps (it passes with +117 ps on the
   tree database; run record "Clock gates behind input ports").
-- The ECO stage treats every input of a new cell as a tap, so a clock or
-  scan-enable net of a new flip-flop could take a tap buffer if it were
-  among the longest; in the eleventh build it was not.
+- The ECO's setup margin at SS is +5.2 ps and it uses 299 of its 300
+  instances, so a further change would need room found first.
+- The ECO's Murphi model was not run again for the fourth form, whose
+  function and bank timing are release 1.0's; Rumur is not installed on the
+  build machine.
 
 ## Use
 
@@ -131,7 +137,7 @@ the model check.
 | `make port-gates` | Clock gates whose enable starts at an input port, with their clock offset from the mean, setup at SS and hold at FF (`GATES_ODB`, `GATES_SPEF`) |
 | `make scan-sim-final`, `make scan-sim-fault`, `make scan-sim-eco` | Scan shift through every chain, and the broken-chain fault |
 | `make clocks-final`, `make cells`, `make utilization-final`, `make targets` | Port registers about the mean clock arrival, SLVT share and hold-buffer area, utilization and ECO room, floorplan targets; each has a `-fault` target |
-| `make macros-eco`, `make eco-patch-fault` | Every macro of the ECO at its base place; a patch that does not apply cleanly stops the copy |
+| `make macros-eco`, `make eco-patch-fault`, `make eco-taps-fault` | Every macro of the ECO at its base place; a patch that does not apply cleanly stops the copy; a tap buffer planted on a new register's clock or scan enable stops the ECO stage's guard |
 | `tb/checks.sh bank_writes`, `tb/checks.sh faults` | Index-map bank writes of both revisions against the model; the bench's faults |
 | `tests/equiv/run.sh`, `tests/equiv/run.sh fault` | Proofs that mutants 99 and 107 change no register, and their faults |
 | `make model`, `make vectors` | The Murphi models; the reference model's vector files |
