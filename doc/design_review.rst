@@ -235,8 +235,8 @@ again, and the column names the run record that holds their result.
        repair buffers instead of taking new ones. The plan gives the flag's figures.
      - Placement trials and the routed ECO (run record "Functional ECO: a flag for each pixel"),
        sign-off ``slack``
-     - Passes (ECO, twelfth build): setup +5.2 ps at SS; the flags had +7.2 to +31.9 ps after
-       extraction, and row 1's odd pixel -3.2 ps before the Vt swaps.
+     - Passes (ECO, twelfth build): setup +5.2 ps at SS; the four flags had -3.2 to +31.9 ps after
+       extraction, before the Vt swaps.
    * - Later, in the review of the ECO's fourth form. The count table held no figures, and the
        drain-side form's sum read 306 without its two flag registers.
      - minor

@@ -5,7 +5,8 @@ This is the fourth attempt at the ECO revision's timing. The function is
 release 1.0's: an unchanged row is not enqueued, and FL forwards only the
 rows that it enqueues. What changed is the register set, the form of the
 flag's logic, how the patch reads the plane and the loop's nets, and Vt
-swaps of the loop gates that the patch loads (90eb138, 148716a, abdfe4a).
+swaps of the loop gates that the patch loads (90eb138, 148716a, abdfe4a,
+4e127c6).
 The plan's section "Functional ECO" describes the result.
 
 Form of the flag
@@ -36,8 +37,15 @@ inverter.
 The bench passed 15 of 15 on the patched RTL, and the mutants on it left the
 same three survivors as on the frozen RTL (13, 99 and 107), with
 ``signoff run signoff/fpa_eco.toml --only lock,design,bench,mutants``. The
-ECO's Murphi model was not run again, since the flag's function and its
-timing at the bank are unchanged; Rumur is not installed on this machine.
+Murphi models are unchanged, since the flag's function and its timing at
+the bank are, and ``make model`` (Rumur from Debian's package) passed all
+three with release 1.1's state counts:
+
+.. code-block:: text
+
+   PASS index_map_base:     192285 states, 1355755 rules fired in 18s.
+   PASS index_map_eco:      187212 states, 2600216 rules fired in 21s.
+   PASS color_miss_replay:  179118 states, 1046595 rules fired in 5s.
 
 Review
 ------
@@ -247,13 +255,10 @@ Open
 ----
 
 - The ECO's setup margin at SS is +5.2 ps, on an index-map bank 4 read into
-  ``allocator.fl_map[82]``; the flags themselves had +7.2 to +31.9 ps after
-  extraction and before the swaps, and row 1's odd pixel -3.2 ps before
-  them.
+  ``allocator.fl_map[82]``. The four flags had -3.2 to +31.9 ps after
+  extraction, before the swaps.
 - The instance limit is used to 299 of 300, so the stage has no room left
   for tap buffers; the rule stays in the script for a patch that leaves
   room.
-- The ECO's Murphi model was not run again (Rumur is not installed here),
-  since neither the function nor its timing at the bank changed.
 - Mutant survivors 13, 99 and 107 stand on the patched RTL as on the frozen
   RTL.

@@ -114,9 +114,6 @@ Open:
   tree database; run record "Clock gates behind input ports").
 - The ECO's setup margin at SS is +5.2 ps and it uses 299 of its 300
   instances, so a further change would need room found first.
-- The ECO's Murphi model was not run again for the fourth form, whose
-  function and bank timing are release 1.0's; Rumur is not installed on the
-  build machine.
 
 ## Use
 
