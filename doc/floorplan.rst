@@ -153,14 +153,14 @@ Room for the ECO
 ----------------
 
 ``make utilization-final`` gives the use of the four partial blockages on
-the final databases of the eleventh build's base and ECO, against the 60%
+the final databases of the twelfth build's base and ECO, against the 60%
 that the ECO needs them to stay below:
 
 =======================================  =====  =====
 Area (um)                                Base   ECO
 =======================================  =====  =====
 19.8, 111.7 to 47.9, 127.7 (north)       30.3%  30.3%
-65.3, 111.7 to 93.3, 127.7 (north)       36.8%  38.2%
+65.3, 111.7 to 93.3, 127.7 (north)       36.8%  38.3%
 19.8, 43.1 to 47.9, 59.1 (south)         42.4%  42.4%
 65.3, 43.1 to 93.3, 59.1 (south)         38.8%  38.8%
 =======================================  =====  =====
@@ -172,9 +172,8 @@ long wires to them slowed the allocator loop and broke the slew limit. Now
 each new gate that reads a base gate's net stands on the base gate that it
 copies or on the driver of its input, every other new cell at the mean of
 its pins, and each is legalized into the nearest free site with every base
-cell locked. Most of the 298 instances stand in the allocator between 65 and
-90 um in x, and a few by the write-back buffer's forward selects in the
-west. No base cell moved, and 298 of the 300 instances allowed were used.
+cell locked. The 299 instances stand in the allocator, between about 65 and
+90 um in x (runs/route/eco_cells.png). No base cell moved, and 299 of the 300 instances allowed were used.
 The areas stay as the base left them, except the north-east one that the
 allocator reaches into.
 
