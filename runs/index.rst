@@ -514,6 +514,15 @@ the row says otherwise.
      -
      - 0 in both
      - 12,656 base, 12,689 ECO
+   * - CI script on a clean clone (``.ci/run``, empty HOME)
+     - b43fdcb
+     - 11 steps passed, 0 failed, about 10 min
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records:
 
