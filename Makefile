@@ -2,8 +2,13 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
-BUILD := build/fpa
+# Outline and floorplan settings by level: fpa for the released revisions (base
+# and ECO), compact for the compact derivative, whose targets further down
+# call make again with LEVEL=compact.
+LEVEL ?= fpa
+include flow/levels/$(LEVEL).mk
 RTL ?= $(sort $(wildcard rtl/*.v))
+FLOORPLAN_SETTINGS = $(FP_UTILIZATION) $(FP_ASPECT) $(FP_DIE_MAX) $(FP_CHANNEL) $(FP_STRIP) $(FP_ECO_ROOM) $(FP_PIN_BAND)
 
 .PHONY: all synth floorplan pdn scan place
 all: place
@@ -39,6 +44,19 @@ COMMON := flow/common.tcl constraints/flow.sdc constraints/core_clk.sdc
 $(BUILD)/stamps/synth: FORCE
 	$(call stamp,$(RTL) flow/config.mk,$(DONT_USE))
 
+# a level with RTL of its own (LEVEL_RTL_INPUTS) writes it into its build
+# folder ahead of synthesis
+ifneq ($(LEVEL_RTL_INPUTS),)
+$(BUILD)/stamps/rtl: FORCE
+	$(call stamp,$(LEVEL_RTL_INPUTS),)
+
+$(BUILD)/rtl/applied: $(BUILD)/stamps/rtl
+	eco/apply.sh -d $(BUILD)
+	touch $@
+
+$(BUILD)/stamps/synth: $(BUILD)/rtl/applied
+endif
+
 $(BUILD)/1_synth.odb: $(BUILD)/stamps/synth
 	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/clock_period.txt
 	$(ORFS) synth
@@ -49,7 +67,7 @@ $(BUILD)/1_synth.odb: $(BUILD)/stamps/synth
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
 $(BUILD)/stamps/floorplan: $(BUILD)/1_synth.odb FORCE
-	$(call stamp,$< flow/floorplan.tcl $(COMMON),)
+	$(call stamp,$< flow/floorplan.tcl flow/level.tcl $(COMMON),$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/stamps/floorplan
 	$(call STAGE,floorplan)
@@ -67,7 +85,7 @@ $(BUILD)/2_3_scan.odb: $(BUILD)/stamps/scan
 	$(call STAGE,scan)
 
 $(BUILD)/stamps/global_place: $(BUILD)/2_3_scan.odb FORCE
-	$(call stamp,$< flow/global_place.tcl $(COMMON),)
+	$(call stamp,$< flow/global_place.tcl flow/level.tcl $(COMMON),$(FP_PIN_BAND) $(FP_PLACE_DENSITY))
 
 $(BUILD)/3_1_global_place.odb: $(BUILD)/stamps/global_place
 	$(call STAGE,global_place)
@@ -136,3 +154,23 @@ include flow/route.mk
 # the functional ECO on the routed base, and the hand-off views
 include flow/eco.mk
 include flow/views.mk
+
+# The compact derivative (flow/levels/compact.mk): the same rules with
+# LEVEL=compact in build/compact, from the RTL with the change in eco/
+# applied. signoff-compact builds it to GDS, then runs its sign-off, its own
+# checks with their faults and its views.
+.PHONY: signoff-compact views-compact place-compact rtl-compact
+COMPACT = $(MAKE) --no-print-directory LEVEL=compact THREADS=$(THREADS)
+
+signoff-compact:
+	$(COMPACT) build/compact/6_final.odb build/compact/6_final.spef
+	THREADS=$(THREADS) tests/signoff_compact.sh
+
+views-compact:
+	$(COMPACT) views
+
+place-compact:
+	$(COMPACT) place
+
+rtl-compact:
+	$(COMPACT) build/compact/rtl/applied

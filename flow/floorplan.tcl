@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/level.tcl
 read_stage 1_synth.odb
 
 # synthesis buffers
@@ -59,8 +60,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.56
-set aspect 1.3
+set utilization [level_setting FP_UTILIZATION]
+set aspect [level_setting FP_ASPECT]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
@@ -68,8 +69,8 @@ set core_width [snap [expr {$core_area / $core_height}] $site_width]
 # Each macro row holds four facing pairs around pin channels, with free strips
 # at the west and east edges; what the outline leaves over widens the gap
 # between the index-map and the color banks.
-set channel 12.0
-set strip 10.0
+set channel [level_setting FP_CHANNEL]
+set strip [level_setting FP_STRIP]
 set row_width [expr {8 * $macro_width + 4 * $channel + 2 * $strip}]
 if {$core_width < $row_width} {
   error [format "core width %.2f um is below the %.2f um that a macro row needs" $core_width $row_width]
@@ -79,6 +80,11 @@ set middle [expr {$core_width - $row_width}]
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set die_max [level_setting FP_DIE_MAX]
+if {$die_max ne "" && $die_width * $die_height > $die_max} {
+  error [format "die %.3f x %.3f um is %.1f um2, over the %s um2 of the level's goal" \
+    $die_width $die_height [expr {$die_width * $die_height}] $die_max]
+}
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -140,7 +146,7 @@ foreach mirrored [lsearch -all -inline -index 4 $macro_boxes MY] {
     set gap [expr {[lindex $upright 0] - $x2}]
     if {[lindex $upright 1] != $y1 || $gap <= 0 || $gap >= 2 * $channel} continue
     add_blockage $x2 $y1 [lindex $upright 0] $y2
-    if {[regexp -nocase {index} $name]} {
+    if {[level_setting FP_ECO_ROOM] && [regexp -nocase {index} $name]} {
       if {$y1 > $margin + $core_height / 2} {
         add_blockage [expr {$x2 - $mouth_width}] [expr {$y1 - $mouth_depth}] \
           [expr {$x2 + $gap + $mouth_width}] $y1 60
@@ -159,9 +165,10 @@ tapcell -distance 25 \
   -halo_width_x 2 -halo_width_y 2
 
 # pins by edge
-constrain_pins
+constrain_level_pins
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
 
+puts [format "die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 puts [format "core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%, middle gap %.2f um" \
   $core_width $core_height $cell_area $macro_area \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $middle]

@@ -177,7 +177,7 @@ utilization-final: $(BUILD)/6_final.odb
 utilization-fault: $(BUILD)/3_2_detail_place.odb
 	UTIL_DB=$< BAD_DB=$(BUILD)/utilization_bad.odb $(OPENROAD) -exit -no_init tests/utilization/make_bad.tcl
 	UTIL_DB=$(BUILD)/utilization_bad.odb $(OPENROAD) -exit -no_init tests/utilization/check_utilization.tcl > $(BUILD)/logs/utilization_fault.log; test $$? -eq 1
-	grep -q "^FAIL room at" $(BUILD)/logs/utilization_fault.log
+	grep -q "$(if $(filter 1,$(FP_ECO_ROOM)),^FAIL room at,^FAIL utilization .* is over)" $(BUILD)/logs/utilization_fault.log
 
 cells-fault: $(BUILD)/6_final.odb
 	TARGET_DB=$< BAD_DB=$(BUILD)/cells_bad.odb $(OPENROAD) -exit -no_init tests/targets/make_bad_cells.tcl

@@ -89,8 +89,30 @@ elif [ "$mode" = "faults" ]; then
   run base fail +test=workload +bank_writes +corrupt_index_write=1000
   run no_probe fail +test=workload +bank_writes
   run room_count fail +test=pileup
+elif [ "$mode" = "compact" ]; then
+  # the compact derivative's RTL (make rtl-compact writes it) on every run of
+  # the bench with the ECO revision's model, and its index-map bank writes on
+  # the workload against those of the ECO revision's RTL, applied afresh here
+  compact_rtl="${COMPACT_RTL:-build/compact/rtl}"
+  [ -f "$compact_rtl/fpa.v" ] || { echo "CHECKS FAIL: no derivative RTL in $compact_rtl (make rtl-compact)"; exit 1; }
+  eco/apply.sh -d "$out/eco_reference" > "$out/apply_reference.log" 2>&1 \
+    || { echo "CHECKS FAIL: eco/apply.sh, see $out/apply_reference.log"; exit 1; }
+  build compact "$compact_rtl" "$probe"
+  build eco_reference "$out/eco_reference/rtl" "$probe"
+  for plusargs in "${runs[@]}"; do
+    run compact pass ${plusargs//+revision=eco/} +revision=eco +bank_writes
+  done
+  run eco_reference pass +test=workload +revision=eco +bank_writes
+  compact_writes=$(grep -h '^FIGURE index_map_writes' "$out"/compact._test=workload_*.log | awk '{print $3}')
+  eco_writes=$(grep -h '^FIGURE index_map_writes' "$out"/eco_reference._test=workload_*.log | awk '{print $3}')
+  if [ -z "$compact_writes" ] || [ "$compact_writes" != "$eco_writes" ]; then
+    echo "index-map bank writes on the workload: derivative ${compact_writes:-none}, ECO revision ${eco_writes:-none}"
+    failed=$((failed + 1))
+  else
+    echo "index-map bank writes on the workload: derivative $compact_writes, equal to the ECO revision's"
+  fi
 else
-  echo "usage: tb/checks.sh [bank_writes|faults]"
+  echo "usage: tb/checks.sh [bank_writes|faults|compact]"
   exit 2
 fi
 

@@ -12,6 +12,13 @@ proc pass {message} {
 }
 
 source $::env(TARGET_VARS)
+# the level's floorplan settings (flow/levels/LEVEL.mk), which make exports
+foreach setting {FP_CHANNEL FP_ECO_ROOM FP_UTIL_MAX} {
+  if {![info exists ::env($setting)]} {
+    puts "TARGETS FAIL: level setting $setting is not set"
+    exit 1
+  }
+}
 read_db $::env(TARGET_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -56,14 +63,17 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-set max_utilization 0.70
+set max_utilization [expr {$::env(FP_UTIL_MAX) / 100.0}]
 if {$utilization > $max_utilization} {
   fail [format "utilization %.1f%% is over %.0f%%" [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
 } else {
   pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
 }
 
-# macros: sixteen, upright, in facing pairs
+# macros: sixteen, upright, in facing pairs around channels of the level's
+# width, within 2 um
+set channel_min [expr {$::env(FP_CHANNEL) - 2.0}]
+set channel_max [expr {$::env(FP_CHANNEL) + 2.0}]
 if {[llength $macros] != 16} {
   fail "[llength $macros] macros, not 16"
 }
@@ -85,13 +95,13 @@ foreach mirrored $boxes {
   foreach upright $boxes {
     if {[lindex $upright 4] ne "R0" || abs([lindex $upright 1] - $y1) > 0.01} continue
     set gap [expr {[lindex $upright 0] - $x2}]
-    if {$gap >= 10.0 && $gap <= 14.0} {
+    if {$gap >= $channel_min && $gap <= $channel_max} {
       set partner [lindex $upright 5]
       lappend channels [list $x2 $y1 [lindex $upright 0] $y2]
     }
   }
   if {$partner eq ""} {
-    fail "macro $name has no upright partner across a 10 to 14 um pin channel"
+    fail [format "macro %s has no upright partner across a %.0f to %.0f um pin channel" $name $channel_min $channel_max]
   }
 }
 if {[llength $channels] == 8} {
@@ -137,7 +147,13 @@ foreach channel $channels {
     fail "pin channel at x [format %.2f $cx1] y [format %.2f $cy1] has no soft blockage"
   }
 }
-if {$partial < 1} {
+if {!$::env(FP_ECO_ROOM)} {
+  if {$partial > 0} {
+    fail "$partial partial blockages, where the level keeps no room for an ECO"
+  } else {
+    pass "channel blockages, and no room kept for an ECO"
+  }
+} elseif {$partial < 1} {
   fail "no partial blockage keeps room beside the index-map bank interface"
 } else {
   pass "channel blockages and $partial partial blockage"

@@ -1,7 +1,15 @@
 # Cells only grow after the floorplan, so a placed or later database below
-# the starting 56% has slack area. The ceiling is the floorplan check's.
-set least 56.0
-set most 70.0
+# the level's starting utilization has slack area. The ceiling is the
+# floorplan check's. Both are the level's (flow/levels/LEVEL.mk), which make
+# exports.
+foreach setting {FP_UTIL_MIN FP_UTIL_MAX FP_ECO_ROOM} {
+  if {![info exists ::env($setting)]} {
+    puts "UTILIZATION FAIL: level setting $setting is not set"
+    exit 1
+  }
+}
+set least $::env(FP_UTIL_MIN)
+set most $::env(FP_UTIL_MAX)
 
 read_db $::env(UTIL_DB)
 set block [ord::get_db_block]
@@ -76,8 +84,11 @@ foreach blockage [$block getBlockages] {
   }
   incr rooms
 }
-if {!$rooms} {
+if {$::env(FP_ECO_ROOM) && !$rooms} {
   fail "no partial blockage keeps room at the index-map interface"
+}
+if {!$::env(FP_ECO_ROOM) && $rooms} {
+  fail "$rooms partial blockages, where the level keeps no room for an ECO"
 }
 
 if {$failures} {

@@ -1,12 +1,29 @@
-# a database with the first room at the index-map interface packed with cells
+# a database with the first room at the index-map interface packed with cells,
+# or, on a level that keeps no room, with cells added over a fifth of the core
 read_db $::env(UTIL_DB)
 set block [ord::get_db_block]
 
+set room ""
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft] && [$blockage getMaxDensity] > 0} {
     set room [$blockage getBBox]
     break
   }
+}
+if {$room eq ""} {
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  set extra [expr {0.2 * [$core dx] * double([$core dy])}]
+  set added 0
+  while {$added * [$master getWidth] * double([$master getHeight]) < $extra} {
+    set inst [odb::dbInst_create $block $master planted_fill_$added]
+    $inst setLocation [$core xMin] [$core yMin]
+    $inst setPlacementStatus PLACED
+    incr added
+  }
+  puts "$added cells added over a fifth of the core"
+  write_db $::env(BAD_DB)
+  exit 0
 }
 
 set x [$room xMin]

@@ -1,0 +1,21 @@
+# Outline and floorplan settings of the compact derivative (fpa_compact): the
+# ECO revision's function, synthesized and laid out whole on a smaller outline.
+# The plan derives each figure under "Compact derivative".
+
+BUILD := build/compact
+
+# the frozen RTL with the change in eco/ applied, as the ECO revision's
+# sign-off reads it, copied into the derivative's own build folder
+RTL := $(patsubst rtl/%,$(BUILD)/rtl/%,$(sort $(wildcard rtl/*.v)))
+LEVEL_RTL_INPUTS := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard eco/*.patch)) eco/apply.sh
+
+export FP_UTILIZATION := 0.64
+export FP_ASPECT := 1.3
+export FP_DIE_MAX := 33400
+export FP_CHANNEL := 8.0
+export FP_STRIP := 4.0
+export FP_ECO_ROOM := 0
+export FP_PIN_BAND := 1
+export FP_PLACE_DENSITY := 0.68
+export FP_UTIL_MIN := 64
+export FP_UTIL_MAX := 78
