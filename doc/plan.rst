@@ -542,3 +542,111 @@ Core area at 56%                      37,106.1 um2
 Core                                  219.888 x 168.750 um (1.303:1)
 Die, with a 1.08 um margin            222.048 x 170.910 um, 37,950.2 um2
 ====================================  ====================================
+
+Compact derivative
+------------------
+
+The cost-down product takes the block on a smaller outline as ``fpa_compact``.
+It carries the ECO revision's function, the frozen RTL with the change in
+``eco/`` applied, synthesized and laid out whole rather than patched, so it
+needs no room for an ECO and no frozen table. Top module, ports, edges,
+``LANES`` = 6, the sixteen ``fakeram_256x64`` macros, clocks, modes,
+corners, port budgets, layers and electrical targets are those of the
+released revisions. Its configuration is ``signoff/fpa_compact.toml``, its
+limits the specification's with the die at 33,400 um2 or less (12% below the
+released 37,950 um2), and its build folder ``build/compact``. The testbench
+and its vectors are those of release 1.2.
+
+The base, the ECO revision and the derivative build from the same stage
+scripts. The outline and floorplan choices are settings by level, in
+``flow/levels/fpa.mk`` (the released values) and ``flow/levels/compact.mk``:
+starting utilization and aspect, a cap on the die, the channel and strip
+widths, whether the ECO room is kept, whether the quad and blender pins keep
+to the band between the macro rows, and global placement's target density.
+``make signoff-compact`` builds the derivative from its RTL to GDS and signs
+it off.
+
+The outline follows from the synthesis of the patched RTL, as the released
+one does from the frozen RTL's:
+
+====================================  ====================================
+Quantity                              Value
+====================================  ====================================
+Synthesized area                      21,151.8 um2 (macros 11,235.8 um2)
+Cell area without synthesis buffers   9,580.6 um2
+Core area at 64%                      (9,580.6 + 11,235.8) / 0.64 =
+                                      32,525.6 um2
+Core                                  205.902 x 157.950 um (1.304:1),
+                                      32,522.2 um2 on the site grid
+Die, with a 1.08 um margin            208.062 x 160.110 um, 33,312.8 um2
+                                      (goal 33,400 um2 or less)
+====================================  ====================================
+
+The macros keep their arrangement: two rows of eight along the north and
+south edges, index-map banks in the west four places and color banks in the
+east four, in facing pairs around their pin channels. The data flow favours
+no other one. The quad port is west and the index-map banks read in the
+second stage, so the index-map pairs already stand nearest the intake and
+the allocator, the color banks nearest the crossbar and the blender ports on
+the east edge, and the fabric registers north of the centre. Macros on fewer
+sides would need a column of banks along an edge, which the west and east
+ports and their registers occupy.
+
+What changes is the width of each part of a row, derived from the pins and
+the grid rather than scaled:
+
+=======================  ==================================  ==============
+Part of a row            Derivation                          Width
+=======================  ==================================  ==============
+Pin channel              278 pins against the vertical       8 um
+                         tracks and the power grid (below)
+Edge strips              no pins face them; quad and         4 um
+                         blender pins keep to the band
+Macros                   8 x 16.72 um                        133.76 um
+Row                      133.76 + 4 x 8 + 2 x 4              173.76 um
+Middle gap               205.90 - 173.76, between the two    32.14 um
+                         bank kinds
+Band between the rows    157.95 - 2 x 42.0 less the          73.8 um
+                         row snap
+=======================  ==================================  ==============
+
+Channel width. Each channel faces 278 pins on M4, 139 on each wall. The
+vertical tracks in a channel of width w are w / 36 nm on M3, w / 48 nm on M5
+and w / 64 nm on M7: 770 at 12 um, 513 at 8 um and 385 at 6 um. Over the
+macros, M5 to M7 stay open to signals apart from the macro grid's M5 straps,
+so a pin's wire may also leave over its own bank. On the released layout's
+global-route map the channels are the least used part of the core. The power
+grid sets the floor: the macro grid's 2 um halo on each wall leaves w - 4 um
+of followpin rails in a channel, which pdngen must join to an M9 strap of
+each supply; at 6 um (2 um left) it cannot (PDN-0179, unrepaired channels),
+at 8 um it can. The channels keep their soft blockages, so that global
+placement keeps logic out; the repair steps after it may legalise hold and
+repair buffers into them, as in the released layout.
+
+Edge strips. In the released floorplan the 10 um strips carried the wires of
+the quad pins placed beside the south-west banks and the blender pins beside
+the north-east banks. With the quad and blender pins kept to the band's
+height (``FP_PIN_BAND``), 4 um strips hold only taps and the rails' ends.
+189 quad pins and 760 blender pins fit the band's 73.8 um on M4 and M6 with
+room to spare (about 1,500 M4 and 1,150 M6 tracks).
+
+ECO room. The four partial blockages in front of the index-map channel
+mouths are dropped (``FP_ECO_ROOM`` = 0), since the change is in the RTL.
+
+Density. What the narrower channels and strips return goes to the middle
+gap, beside the allocator and the lane stage, where the released layout's
+global route was busiest. The logic may use the band, the middle gap, and
+the strips: 73.8 x 205.9 + 2 x 32.14 x 42.0 + 4 x 4 x 42.0 = 18,565 um2,
+against 17,245 um2 with 12 um channels and 10 um strips. The released layout
+ended at 12,656 um2 of cells, so the derivative's final density there is
+about 68% rather than 73%. Global placement's target density rises from 0.60
+to 0.68, above the 62% that the placed cells would fill of that area.
+
+Utilization. A placed or later database must lie between the starting 64%
+and 78% of the core; the released layout ended at 64.4% of its core, which
+on the derivative's core is (12,656 + 11,236) / 32,522 = 73.5%.
+
+Each floorplan is judged at global placement and at global route: overflow,
+the congestion map, placed setup at SS, and the hold buffers that the route
+stage adds. The record "Compact derivative: floorplan trials" holds the
+trials and their figures.

@@ -145,7 +145,7 @@ foreach mirrored [lsearch -all -inline -index 4 $macro_boxes MY] {
   foreach upright [lsearch -all -inline -index 4 $macro_boxes R0] {
     set gap [expr {[lindex $upright 0] - $x2}]
     if {[lindex $upright 1] != $y1 || $gap <= 0 || $gap >= 2 * $channel} continue
-    add_blockage $x2 $y1 [lindex $upright 0] $y2
+    add_blockage $x2 $y1 [lindex $upright 0] $y2 [level_setting FP_CHANNEL_DENSITY]
     if {[level_setting FP_ECO_ROOM] && [regexp -nocase {index} $name]} {
       if {$y1 > $margin + $core_height / 2} {
         add_blockage [expr {$x2 - $mouth_width}] [expr {$y1 - $mouth_depth}] \

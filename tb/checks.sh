@@ -95,10 +95,10 @@ elif [ "$mode" = "compact" ]; then
   # the workload against those of the ECO revision's RTL, applied afresh here
   compact_rtl="${COMPACT_RTL:-build/compact/rtl}"
   [ -f "$compact_rtl/fpa.v" ] || { echo "CHECKS FAIL: no derivative RTL in $compact_rtl (make rtl-compact)"; exit 1; }
-  eco/apply.sh -d "$out/eco_reference" > "$out/apply_reference.log" 2>&1 \
+  eco/apply.sh -d "$out/eco_reference_source" > "$out/apply_reference.log" 2>&1 \
     || { echo "CHECKS FAIL: eco/apply.sh, see $out/apply_reference.log"; exit 1; }
   build compact "$compact_rtl" "$probe"
-  build eco_reference "$out/eco_reference/rtl" "$probe"
+  build eco_reference "$out/eco_reference_source/rtl" "$probe"
   for plusargs in "${runs[@]}"; do
     run compact pass ${plusargs//+revision=eco/} +revision=eco +bank_writes
   done

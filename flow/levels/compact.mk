@@ -1,6 +1,5 @@
 # Outline and floorplan settings of the compact derivative (fpa_compact): the
 # ECO revision's function, synthesized and laid out whole on a smaller outline.
-# The plan derives each figure under "Compact derivative".
 
 BUILD := build/compact
 
@@ -14,6 +13,7 @@ export FP_ASPECT := 1.3
 export FP_DIE_MAX := 33400
 export FP_CHANNEL := 8.0
 export FP_STRIP := 4.0
+export FP_CHANNEL_DENSITY := 0
 export FP_ECO_ROOM := 0
 export FP_PIN_BAND := 1
 export FP_PLACE_DENSITY := 0.68

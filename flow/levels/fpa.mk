@@ -11,6 +11,8 @@ export FP_DIE_MAX :=
 # pin channel between facing banks, free strips at the west and east edges (um)
 export FP_CHANNEL := 12.0
 export FP_STRIP := 10.0
+# placement density allowed in the pin channels (percent); 0 keeps logic out
+export FP_CHANNEL_DENSITY := 0
 # partial blockages in front of the index-map channel mouths: room for the ECO
 export FP_ECO_ROOM := 1
 # quad and blender pins anywhere on their edge (0), or along the band between

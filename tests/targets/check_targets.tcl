@@ -13,7 +13,7 @@ proc pass {message} {
 
 source $::env(TARGET_VARS)
 # the level's floorplan settings (flow/levels/LEVEL.mk), which make exports
-foreach setting {FP_CHANNEL FP_ECO_ROOM FP_UTIL_MAX} {
+foreach setting {FP_CHANNEL FP_CHANNEL_DENSITY FP_ECO_ROOM FP_UTIL_MAX} {
   if {![info exists ::env($setting)]} {
     puts "TARGETS FAIL: level setting $setting is not set"
     exit 1
@@ -122,41 +122,48 @@ foreach box $boxes {
 }
 
 # keep-outs
-set soft {}
-set partial 0
+# Each pin channel carries a soft blockage at the level's channel density (0
+# keeps logic out); any other partial blockage is room kept for an ECO.
+set blockages {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} continue
   set box [$blockage getBBox]
-  set density [$blockage getMaxDensity]
-  if {$density > 0 && $density <= 60} {
-    incr partial
-  } else {
-    lappend soft [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  }
+  lappend blockages [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$blockage getMaxDensity]]
 }
+set channel_density $::env(FP_CHANNEL_DENSITY)
+set used {}
 foreach channel $channels {
   lassign $channel cx1 cy1 cx2 cy2
   set covered 0
-  foreach box $soft {
-    lassign $box bx1 by1 bx2 by2
+  foreach box $blockages {
+    lassign $box bx1 by1 bx2 by2 density
     if {$bx1 <= $cx1 + 0.01 && $bx2 >= $cx2 - 0.01 && $by1 <= $cy1 + 0.01 && $by2 >= $cy2 - 0.01} {
-      set covered 1
+      lappend used $box
+      if {abs($density - $channel_density) < 0.01} {
+        set covered 1
+      }
     }
   }
   if {!$covered} {
-    fail "pin channel at x [format %.2f $cx1] y [format %.2f $cy1] has no soft blockage"
+    fail [format "pin channel at x %.2f y %.2f has no soft blockage at %s%% density" $cx1 $cy1 $channel_density]
+  }
+}
+set partial 0
+foreach box $blockages {
+  if {$box ni $used && [lindex $box 4] > 0 && [lindex $box 4] <= 60} {
+    incr partial
   }
 }
 if {!$::env(FP_ECO_ROOM)} {
   if {$partial > 0} {
     fail "$partial partial blockages, where the level keeps no room for an ECO"
   } else {
-    pass "channel blockages, and no room kept for an ECO"
+    pass "channel blockages at $channel_density% density, and no room kept for an ECO"
   }
 } elseif {$partial < 1} {
   fail "no partial blockage keeps room beside the index-map bank interface"
 } else {
-  pass "channel blockages and $partial partial blockage"
+  pass "channel blockages at $channel_density% density and $partial partial blockages"
 }
 
 # pin sides
