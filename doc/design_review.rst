@@ -265,3 +265,73 @@ again, and the column names the run record that holds their result.
        gate.
      - Sign-off ``frozen`` (clock tree with the four new sinks)
      - Passes (ECO, twelfth build): ``frozen`` 10 of 10 with the four new sinks allowed.
+   * - Later, in the review of the compact derivative's plan. Edge strips of 4 um leave 2 um of
+       rails beside each macro after its 2 um halo, the case that fails the power grid in a 6 um
+       channel, so a tap there could sit on a supply that no strap reaches.
+     - serious
+     - The derivative keeps 10 um strips, since 8 um channels did not route (below), and the
+       outline's loss comes out of the middle gap.
+     - Floorplan trials (run record "Compact derivative: floorplan trials"): the power grid stage
+       and the placement check's ``check_power_grid`` on each supply
+     - Trials B and F (4 um strips) passed the grid and the check; the chosen floorplan has 10 um
+       strips.
+   * - Later, in the review of the compact derivative's plan. The logic area counted halos and
+       strips that hold no cell, which put the derivative's density at 68% where it is near 73%.
+     - serious
+     - The plan now takes the free area from global placement's own report (core less macros,
+       halos, taps and blockages), and lets logic into the channels at half density.
+     - Floorplan trials, GPL-0019 of each
+     - Free area 15,739 um2 (75.4%) with empty channels, 17,040 um2 (69.6%) at half density,
+       against 19,656 um2 (60.2%) released.
+   * - Later, in the review of the compact derivative's plan. The 8 um channel rested on a raw
+       track count, without the pins' via room or the cells that stand in a channel.
+     - serious
+     - Channels stay 12 um. Global routing decides, not the count.
+     - Floorplan trials B and F (8 um), A and E (12 um), at global route
+     - 8 um: the route of every net overflowed and did not converge (40 and 25 extra
+       iterations); 12 um: no overflow on the first route in A and E.
+   * - Later, in the review of the compact derivative's plan. Channel usage, the power grid at
+       8 um and the placed fill were stated without a figure or run.
+     - minor
+     - The plan cites the trials' record for each.
+     - Floorplan trials
+     - Recorded there.
+   * - Later, in the review of the compact derivative's plan. The starting utilization changes
+       from 56% to 64% and a ceiling of 78% appears without a reason, while the section calls the
+       limits unchanged.
+     - minor
+     - The plan gives 64% as the derivative's own target (the least that meets the die goal at
+       1.3:1 is 63.8%), derives the 78% ceiling, and names the locked limits file.
+     - The floorplan targets check and the utilization check with ``LEVEL=compact``, and their
+       faults
+     - Passes on the trials' placed databases; the utilization fault fails as it must (89.6% over
+       78%).
+   * - Later, in the review of the compact derivative's plan. The die is 87 um2 under its goal,
+       and the rule when the cap binds was not given.
+     - minor
+     - The floorplan stage stops when the die that it derives exceeds the level's cap.
+     - Floorplan stage of every trial
+     - Die 33,312.8 um2 in every trial.
+   * - Later, in the review of the compact derivative's plan. The trials had no pass levels, and
+       IR drop and the port budgets were not restated for the smaller core.
+     - minor
+     - The plan gives pass levels against the released layout's figures at the same stages.
+       IR drop and the port budgets are sign-off's checks on the routed derivative.
+     - Floorplan trials; sign-off of the routed derivative
+     - Open: no trial has yet passed the global route stage.
+   * - Later, in the review of the compact derivative's plan. The derivative's scan chains were
+       not given, and the ECO's exception to the chain rule does not carry over.
+     - minor
+     - The plan states that the derivative is stitched whole as the base, 16 chains differing by
+       at most one.
+     - Scan shift simulation through every chain of the derivative, floorplan targets check
+     - Open: scan shift runs on the routed derivative.
+   * - Later, in the review of the compact derivative's plan. The testbench named for the
+       derivative might lack the ECO's runs.
+     - minor
+     - The derivative's configuration runs the ECO revision's bench list (``+revision=eco`` on
+       the pileup and vector runs) on the derivative's RTL.
+     - ``signoff run signoff/fpa_compact.toml --only lock,design,bench``, the derivative's
+       bank-write check (``tb/checks.sh compact``)
+     - Passes (CI dry run at c8df22b): bench on the derivative's RTL; 2,114 bank writes on the
+       workload, equal to the ECO revision's.

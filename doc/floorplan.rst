@@ -228,3 +228,53 @@ incremental pass left one gcell edge at (180.7, 108.9) um with a usage of 19
 on a capacity of 18, again on the color side of the band, and detailed
 routing absorbed it ("Fifth build: split port registers, slew repair and a
 second setup pass").
+
+Compact derivative
+------------------
+
+The derivative (``fpa_compact``, settings in ``flow/levels/compact.mk``) has
+a die of 208.062 x 160.110 um and a core of 205.902 x 157.950 um. The macros
+keep the released arrangement and orientations, with channels and strips of
+the released widths, so the slots' x positions up to bank 3 are the
+released ones and the color banks stand 14 um further west. The north row
+spans y 116.928 to 158.928 um and the south row y 1.104 to 43.104 um, which
+leaves a band of 73.8 um between them.
+
+====  ===========  ===========  ====================  ====================
+Slot  West edge    Orientation  North row             South row
+      (um)
+====  ===========  ===========  ====================  ====================
+0     11.124       MY           index-map bank 0      index-map bank 4
+1     39.852       R0           index-map bank 1      index-map bank 5
+2     56.592       MY           index-map bank 2      index-map bank 6
+3     85.320       R0           index-map bank 3      index-map bank 7
+4     106.218      MY           color bank 0          color bank 4
+5     134.946      R0           color bank 1          color bank 5
+6     151.686      MY           color bank 2          color bank 6
+7     180.414      R0           color bank 3          color bank 7
+====  ===========  ===========  ====================  ====================
+
+The middle gap between the two kinds of bank is 4.18 um (x = 102.040 to
+106.218 um). Each channel carries a partial blockage at 50% over its whole
+depth instead of a full one, and no room is kept for an ECO.
+
+Pin access. The released route left the channels its least used part of the
+core (the congestion map of the twelfth build), which is what first
+suggested narrower channels. Global routing ruled that out. Two trials with
+8 um channels (B with the channels empty, F at half density) overflowed on
+the route of every net and had not converged after 40 and 25 extra
+iterations, while both 12 um trials that reached global routing (A and E)
+routed every net without overflow, at 46% of the derated capacity against
+the released 39%. A 6 um channel stopped the power grid stage (PDN-0179):
+after the macro grid's 2 um halos, its 2 um of rails meet no M9 strap of
+one supply. The trials' record has the figures.
+
+Pins. Quad and blender pins keep to the band: the quad pins span y 43.1 to
+93.8 um (164 on M4, 25 on M6) and the blender pins y 43.1 to 116.9 um (544
+on M4, 216 on M6) on the placed database of trial E. The fabric pins span x
+65.7 to 146.3 um on the north edge (315 on M5, 201 on M7).
+
+Hot spots. After the global route stage's hold round, the incremental route
+of trial E left three gcell edges one track over capacity, at x = 139 to 141
+um, y = 94 um (color side of the band) and at x = 62 and 68 um, y = 80 to 90
+um (index-map side), among color bank read data and the lane clock.

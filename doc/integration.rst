@@ -422,3 +422,36 @@ the twelfth build printed:
    PASS fpa_shift.sdc: port budgets of scan_clk from blend_ports.keep[61]$_DFFE_PP_/CLK
 
 The ECO's port timing in its models was not tabulated.
+
+Compact derivative
+------------------
+
+``fpa_compact`` is a separate hardened block with the ECO revision's
+function on a smaller outline, for the cost-down product. It has the same
+ports, edges, layers, clock, reset, scan chains and supply pair as the
+released revisions, and the same port budgets. It is not signed off: no
+build of it has yet passed the global route stage (run record "Compact
+derivative: floorplan trials"), so the figures below come from its placed
+trial databases and no view of it has been written.
+
+=====================  ==================================================
+Item                   Derivative
+=====================  ==================================================
+Die                    208.062 x 160.110 um, 33,312.8 um2 (released
+                       222.048 x 170.910 um)
+Core                   205.902 x 157.950 um, 1.08 um margin
+Macros                 released arrangement; north row y 116.928 to
+                       158.928 um, south row y 1.104 to 43.104 um
+West pins              ``quad_*`` within y 43.1 to 93.8 um, M4 and M6
+East pins              ``blend_*`` within y 43.1 to 116.9 um, M4 and M6
+North pins             ``fab_*`` within x 65.7 to 146.3 um, M5 and M7
+South pins             ``clk``, ``rst_n``, ``scan_*``
+``VDD`` on M9          19 straps of 1.6 um at x = 8.48 + 10.8k um
+``VSS`` on M9          19 straps of 1.6 um at x = 3.08 + 10.8k um
+=====================  ==================================================
+
+The pin positions along each edge come from the pin placer and are not
+fixed between builds, so a parent must take them from the derivative's own
+abstract. ``make views-compact`` writes its views into
+``build/compact/views/`` by the same rules as ``make views``, each corner's
+timing model in a session of its own.

@@ -548,26 +548,36 @@ Compact derivative
 
 The cost-down product takes the block on a smaller outline as ``fpa_compact``.
 It carries the ECO revision's function, the frozen RTL with the change in
-``eco/`` applied, synthesized and laid out whole rather than patched, so it
-needs no room for an ECO and no frozen table. Top module, ports, edges,
-``LANES`` = 6, the sixteen ``fakeram_256x64`` macros, clocks, modes,
-corners, port budgets, layers and electrical targets are those of the
-released revisions. Its configuration is ``signoff/fpa_compact.toml``, its
-limits the specification's with the die at 33,400 um2 or less (12% below the
-released 37,950 um2), and its build folder ``build/compact``. The testbench
-and its vectors are those of release 1.2.
+``eco/`` applied by the same script as for the ECO revision, synthesized and
+laid out whole rather than patched, so it needs no room for an ECO and no
+frozen table. Top module, ports, edges, ``LANES`` = 6, the sixteen
+``fakeram_256x64`` macros, clocks, modes, corners, port budgets, layers and
+electrical targets are those of the released revisions. Its configuration is
+``signoff/fpa_compact.toml``, which includes its own locked limits,
+``signoff/fpa_compact.limits.toml``: the released limits with the die at
+33,400 um2 or less, 12% below the released 37,950.2 um2. Its build folder is
+``build/compact``. The testbench, its models and its cases are those of
+release 1.2 (tag ``v1.2``), locked from then on, and the derivative runs the
+ECO revision's bench list, with ``+revision=eco`` on the pileup and vector
+runs, so that the dropped write is checked as on the ECO revision.
 
 The base, the ECO revision and the derivative build from the same stage
 scripts. The outline and floorplan choices are settings by level, in
 ``flow/levels/fpa.mk`` (the released values) and ``flow/levels/compact.mk``:
 starting utilization and aspect, a cap on the die, the channel and strip
-widths, whether the ECO room is kept, whether the quad and blender pins keep
-to the band between the macro rows, and global placement's target density.
-``make signoff-compact`` builds the derivative from its RTL to GDS and signs
-it off.
+widths, the density that the channels take, whether the ECO room is kept,
+whether the quad and blender pins keep to the band between the macro rows,
+global placement's target density, and the utilization that the own check
+accepts. ``make signoff-compact`` builds the derivative from its RTL to GDS
+and signs it off.
+
+Outline
+~~~~~~~
 
 The outline follows from the synthesis of the patched RTL, as the released
-one does from the frozen RTL's:
+one follows from the frozen RTL's. The starting utilization is the
+derivative's own target: 63.8% is the least at which 1.3:1 meets the die
+goal, and 64% is taken.
 
 ====================================  ====================================
 Quantity                              Value
@@ -579,74 +589,108 @@ Core area at 64%                      (9,580.6 + 11,235.8) / 0.64 =
 Core                                  205.902 x 157.950 um (1.304:1),
                                       32,522.2 um2 on the site grid
 Die, with a 1.08 um margin            208.062 x 160.110 um, 33,312.8 um2
-                                      (goal 33,400 um2 or less)
 ====================================  ====================================
+
+The die is 87 um2 under its goal, which 53 um2 more of synthesized cells
+would use up. The floorplan stage therefore stops when the die that it derives
+exceeds the level's cap (``FP_DIE_MAX``) rather than raise the utilization
+on its own. A synthesis that grows the cells by more than that needs a
+change of the level's settings.
+
+Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The macros keep their arrangement: two rows of eight along the north and
 south edges, index-map banks in the west four places and color banks in the
-east four, in facing pairs around their pin channels. The data flow favours
-no other one. The quad port is west and the index-map banks read in the
-second stage, so the index-map pairs already stand nearest the intake and
-the allocator, the color banks nearest the crossbar and the blender ports on
-the east edge, and the fabric registers north of the centre. Macros on fewer
-sides would need a column of banks along an edge, which the west and east
-ports and their registers occupy.
+east four, in facing pairs around their pin channels. The quad port is west
+and the index-map banks are read in the second stage, so the index-map pairs
+already stand nearest the intake and the allocator, and the color banks
+nearest the crossbar and the blender ports on the east edge. Macros on fewer
+sides would need a column of banks along the west or east edge, which the
+port registers occupy.
 
-What changes is the width of each part of a row, derived from the pins and
-the grid rather than scaled:
+===================  ===================================  ==========
+Part of a row        Derivation                           Width (um)
+===================  ===================================  ==========
+Pin channel          278 pins, held by global routing     12
+Edge strips          as released                          10
+Macros               8 x 16.72                            133.76
+Row                  133.76 + 4 x 12 + 2 x 10             201.76
+Middle gap           205.90 - 201.76                      4.14
+Band between rows    157.95 - 2 x 42.0, less the snap     73.8
+===================  ===================================  ==========
 
-=======================  ==================================  ==============
-Part of a row            Derivation                          Width
-=======================  ==================================  ==============
-Pin channel              278 pins against the vertical       8 um
-                         tracks and the power grid (below)
-Edge strips              no pins face them; quad and         4 um
-                         blender pins keep to the band
-Macros                   8 x 16.72 um                        133.76 um
-Row                      133.76 + 4 x 8 + 2 x 4              173.76 um
-Middle gap               205.90 - 173.76, between the two    32.14 um
-                         bank kinds
-Band between the rows    157.95 - 2 x 42.0 less the          73.8 um
-                         row snap
-=======================  ==================================  ==============
+Each channel faces 278 pins on M4, 139 on each wall. The vertical tracks in
+a channel of width w are w / 36 nm on M3, w / 48 nm on M5 and w / 64 nm on
+M7: 770 at 12 um, 513 at 8 um and 385 at 6 um. Over the macros M5 to M7 stay
+open to signals apart from the macro grid's M5 straps, so a pin's wire may
+also leave over its own bank. The track count alone would admit 8 um, but
+global routing sets the width. With 8 um channels the route of every net
+overflowed and did not converge in two trials, while 12 um channels routed
+without overflow in both trials that reached global routing (run record
+"Compact derivative: floorplan trials"). At 6 um the power grid fails
+first, since the macro grid's 2 um halo on each wall leaves 2 um of rails
+that no M9 strap reaches (PDN-0179). The channels and the strips therefore
+keep their released widths, and the outline's loss comes out of the middle
+gap, from 18.1 um to 4.1 um, and the band, from 84.6 um to 73.8 um.
 
-Channel width. Each channel faces 278 pins on M4, 139 on each wall. The
-vertical tracks in a channel of width w are w / 36 nm on M3, w / 48 nm on M5
-and w / 64 nm on M7: 770 at 12 um, 513 at 8 um and 385 at 6 um. Over the
-macros, M5 to M7 stay open to signals apart from the macro grid's M5 straps,
-so a pin's wire may also leave over its own bank. On the released layout's
-global-route map the channels are the least used part of the core. The power
-grid sets the floor: the macro grid's 2 um halo on each wall leaves w - 4 um
-of followpin rails in a channel, which pdngen must join to an M9 strap of
-each supply; at 6 um (2 um left) it cannot (PDN-0179, unrepaired channels),
-at 8 um it can. The channels keep their soft blockages, so that global
-placement keeps logic out; the repair steps after it may legalise hold and
-repair buffers into them, as in the released layout.
+Density
+~~~~~~~
 
-Edge strips. In the released floorplan the 10 um strips carried the wires of
-the quad pins placed beside the south-west banks and the blender pins beside
-the north-east banks. With the quad and blender pins kept to the band's
-height (``FP_PIN_BAND``), 4 um strips hold only taps and the rails' ends.
-189 quad pins and 760 blender pins fit the band's 73.8 um on M4 and M6 with
-room to spare (about 1,500 M4 and 1,150 M6 tracks).
+The released route left the channels its least used area. The derivative
+lets logic into them at half density (``FP_CHANNEL_DENSITY`` = 50), with a
+partial blockage over each channel in place of a full one, so that the bank
+input registers and their hold buffers sit at the pins and the band loses
+part of its load. Global placement reports the area it can use (the core
+less macros, halos, taps and blockages, a half-density blockage counted at
+half):
 
-ECO room. The four partial blockages in front of the index-map channel
-mouths are dropped (``FP_ECO_ROOM`` = 0), since the change is in the RTL.
+=============================  ==============  ===============
+Floorplan                      Free area       Cells placed in
+                               (um2)           it
+=============================  ==============  ===============
+Released                       19,656          60.2%
+Derivative, channels empty     15,739          75.4%
+Derivative, channels at half   17,040          69.6%
+Derivative, channels open      18,341          64.7%
+=============================  ==============  ===============
 
-Density. What the narrower channels and strips return goes to the middle
-gap, beside the allocator and the lane stage, where the released layout's
-global route was busiest. The logic may use the band, the middle gap, and
-the strips: 73.8 x 205.9 + 2 x 32.14 x 42.0 + 4 x 4 x 42.0 = 18,565 um2,
-against 17,245 um2 with 12 um channels and 10 um strips. The released layout
-ended at 12,656 um2 of cells, so the derivative's final density there is
-about 68% rather than 73%. Global placement's target density rises from 0.60
-to 0.68, above the 62% that the placed cells would fill of that area.
+Channels left open to logic gave the best slack after the tree in the
+trials, but the placer filled them up to the pins and 50 of the banks' hold
+buffers then found no legal site. Half density kept room for them. The
+derivative still runs about nine points denser than the released layout,
+whose band density was its own limit, so the target density of global
+placement is 0.64, which the placer raises to the least it can reach. A
+placed or later database must lie between the starting 64% and 78% of the
+core. The released layout ended at 64.4% of its own core, which on the
+derivative's core is (12,656 + 11,236) / 32,522 = 73.5%, and 78% leaves room
+for the hold buffers of a denser route.
 
-Utilization. A placed or later database must lie between the starting 64%
-and 78% of the core; the released layout ended at 64.4% of its core, which
-on the derivative's core is (12,656 + 11,236) / 32,522 = 73.5%.
+Pins
+~~~~
 
-Each floorplan is judged at global placement and at global route: overflow,
-the congestion map, placed setup at SS, and the hold buffers that the route
-stage adds. The record "Compact derivative: floorplan trials" holds the
-trials and their figures.
+The quad and blender pins keep to the band's height (``FP_PIN_BAND`` = 1),
+so that their wires do not run along the strips beside the macros. The band
+has about 1,500 M4 and 1,150 M6 tracks on each edge for 189 quad and 760
+blender pins. The fabric pins stay on the north edge, over the north row,
+and the test pins on the south edge, as released.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+The global route stage reroutes the nets that its repairs change
+incrementally. On the derivative, that ended in congestion after the hold
+buffers went in, where the route of every net had none. The stage then
+routes every net again, which on the released layout never happens, since
+its incremental routes end without overflow.
+
+Scan is as released: 16 chains stitched by location, of lengths that differ
+by at most one, since the derivative is stitched whole.
+
+Each floorplan is judged at global placement and at global route, against
+the released layout's figures at the same stages: no overflow at the end of
+the global route stage, setup at SS after the tree no worse than the
+released -25.9 ps and 0.5 ns of TNS by more than a few picoseconds, and
+hold buffers within the released 536 um2 after the tree. IR drop, the port
+budgets and the early sign-off run on the placed database follow once a
+floorplan passes those.

@@ -523,6 +523,33 @@ the row says otherwise.
      -
      -
      -
+   * - Floorplan and global placement stages again on v1.2's inputs (twelfth build's databases)
+     - 102fbf4, c8df22b, 12 threads
+     - floorplan and global placement; databases byte for byte equal to v1.2's
+     - +0.1 (placement, as v1.2)
+     - 0
+     -
+     -
+     -
+     -
+   * - CI script on a clean clone (``.ci/run``, empty HOME, ``make ci THREADS=6``)
+     - c8df22b
+     - 18 steps passed, 0 failed, 13 min
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Compact derivative, floorplan trials A to H (settings on the make command line)
+     - 102fbf4 to the working tree after c8df22b, 4 to 10 threads
+     - global route at best; none passed the global route stage
+     - -24.5 to -81.1 after the tree; -33.3 after the route stage's setup repair (E)
+     - -0.066 to -2.187 after the tree
+     -
+     - none with 12 um channels; 8 um channels did not converge
+     -
+     - 12,451 to 12,698 after the tree
 
 The records:
 
@@ -555,3 +582,4 @@ The records:
 * Release 1.1
 * Functional ECO: a flag for each pixel
 * Release 1.2
+* Compact derivative: floorplan trials

@@ -11,11 +11,12 @@ LEVEL_RTL_INPUTS := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard eco/*.patch)) 
 export FP_UTILIZATION := 0.64
 export FP_ASPECT := 1.3
 export FP_DIE_MAX := 33400
-export FP_CHANNEL := 8.0
-export FP_STRIP := 4.0
-export FP_CHANNEL_DENSITY := 0
+export FP_CHANNEL := 12.0
+export FP_STRIP := 10.0
+# the channels take logic at half density, which takes the band from 75% to 70%
+export FP_CHANNEL_DENSITY := 50
 export FP_ECO_ROOM := 0
 export FP_PIN_BAND := 1
-export FP_PLACE_DENSITY := 0.68
+export FP_PLACE_DENSITY := 0.64
 export FP_UTIL_MIN := 64
 export FP_UTIL_MAX := 78

@@ -1,0 +1,224 @@
+Compact derivative: floorplan trials
+====================================
+
+The derivative's outline is fixed by its die goal: 64% starting utilization
+at 1.3:1 gives a core of 205.902 x 157.950 um and a die of 208.062 x 160.110
+um (33,312.8 um2), from the patched RTL's synthesis (9,580.6 um2 of cells
+without synthesis buffers). The trials varied what the outline leaves
+free: the pin channels, the edge strips, the middle gap between the two bank
+kinds, the density that the channels take, and global placement's target
+density. Each ran in a clone of the working tree with its settings on the
+make command line (``make LEVEL=compact FP_CHANNEL=... build/compact/...``),
+from one synthesis of the patched RTL, at four to nine threads, on
+2026-12-23. The released floorplan's figures come from the twelfth build's
+base (12 threads) and are given for comparison.
+
+Figures
+-------
+
+Free area is what global placement reports it can use (the core less
+macros, their halos, taps and blockages, a half-density blockage counted at
+half), and utilization is its movable cell area over that (GPL-0019). Placed
+WNS is at SS after the placement stage's repair, on ideal clocks. After the
+tree, the WNS and TNS are the clock tree stage's figures at SS at its end,
+after its own setup and hold repair and legalisation, and the hold-buffer
+area is what that stage's hold repair added. The global route columns give the first route of every net and the
+slack at SS on its parasitics before the stage's repairs, then the end of
+the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 9 9 9 9 9 11 11 18
+
+   * - Trial
+     - Channel, strip, middle gap (um)
+     - Channel density
+     - Free area (um2), utilization
+     - Placed WNS, TNS (ps)
+     - After the tree, WNS, TNS (ps)
+     - Hold buffers after the tree (um2)
+     - First global route
+     - WNS, TNS on its parasitics (ps)
+     - End of the global route stage
+   * - Released (v1.2)
+     - 12, 10, 18.1
+     - 0
+     - 19,656, 60.2%
+     - +0.1, 0
+     - -25.9, -496
+     - 535.5
+     - no overflow, 39.3%
+     - -78.2, -17,452
+     - -27.8, -373
+   * - A
+     - 12, 10, 4.1
+     - 0
+     - 15,739, 75.4%
+     - +0.1, 0
+     - -53.1, -2,187
+     - 475.9
+     - no overflow, 46.3%
+     - -170.3, -43,489
+     - stopped in setup repair: GRT-0228, edge usage 65535 over a limit of 3300
+   * - B
+     - 8, 4, 32.1
+     - 0
+     - 17,071, 69.5%
+     - +0.2, 0
+     - -81.1, -1,497
+     - 573.7
+     - overflow, not removed after 40 extra iterations; stopped
+     -
+     -
+   * - C
+     - 6, 4, 40.1
+     - 0
+     - stopped at the power grid: PDN-0179, rails in a channel that no strap reaches
+     -
+     -
+     -
+     -
+     -
+     -
+   * - D
+     - 10, 6, 20.1
+     - 0
+     - 16,402, 72.3%
+     - +0.8, 0
+     - not run
+     -
+     -
+     -
+     -
+   * - E
+     - 12, 10, 4.1
+     - 50%
+     - 17,040, 69.6%
+     - +0.1, 0
+     - -30.5, -1,711
+     - 392.1
+     - no overflow, 46.0%
+     - -83.7, -20,207
+     - -33.3, -63 after setup repair; the incremental route after the hold
+       round then ended in congestion (GRT-0116)
+   * - F
+     - 8, 4, 32.1
+     - 50%
+     - 17,699, 67.0%
+     - +0.2, 0
+     - -24.5, -66
+     - 399.3
+     - overflow, not removed after 25 extra iterations; stopped
+     -
+     -
+   * - G
+     - 8, 4, 32.1
+     - 100%
+     - 18,326, 64.7%
+     - +0.1, 0
+     - stopped with F, since its channels are F's
+     -
+     -
+     -
+     -
+   * - H
+     - 12, 10, 4.1
+     - 100%
+     - 18,341, 64.7%
+     - +0.1, 0
+     - -14.5, -23 after setup repair; 50 hold buffers found no legal site
+       (DPL-0036) and the stage stopped
+     - 6,260 hold buffers inserted
+     -
+     -
+     -
+
+Trials A to D used a global placement target of 0.68, E to H one of 0.64,
+which the placer raised to the least it could reach (0.68 in F, 0.65 in G
+and H). Every trial kept the quad and blender pins to the band and kept no
+room for an ECO.
+
+What the trials showed
+----------------------
+
+Density in the band sets the slack. With the channels empty (A), the band
+held 75% of its area in cells, against 60% on the released layout, and the
+route of every net, although it had no overflow, came 170 ps short at SS
+with 43 ns of TNS where the released layout read -78 ps and 17 ns. Its
+congestion map was dark over the whole band while the channels and the
+4 um middle gap stayed green, as on the released map. The stage's setup
+repair then stopped inside the router's incremental mode:
+
+.. code-block:: text
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (44, 211) usage=65535 limit=3300
+
+A usage of 65535 is an unsigned count gone below zero, so this is the
+router's own fault under heavy rerouting, not a design limit. It did not
+recur in trial E, whose band was less dense.
+
+Narrow channels do not route. Both trials with 8 um channels (B empty, F at
+half density) overflowed on the first route of every net and had not
+removed it after 40 and 25 extra iterations, when they were stopped. F had
+the best slack after the tree of any trial that kept its hold buffers legal
+(-24.5 ps, 66 ps of TNS), so the channels' loss, not the timing, ruled it
+out. A 6 um channel (C) stopped the power grid stage:
+
+.. code-block:: text
+
+   [WARNING PDN-0178] Remaining channel (23.8680, 1.0710) - (25.8120, 45.6390) on M2 for nets: VDD
+   [ERROR PDN-0179] Unable to repair all channels.
+
+Logic in the channels helps until it crowds the pins. At half density (E)
+the band fell to 70%, the slack after the tree to -30.5 ps, the route of
+every net to -83.7 ps (close to the released -78.2 ps), and the route
+stage's setup repair reached -33.3 ps with 63 ps of TNS. With the channels
+open (H) the slack after the tree's setup repair was -14.5 ps, but the
+placer had filled the channels up to the pins, and 50 of the 6,260 hold
+buffers at the bank inputs found no legal site:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 50 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The route stage and its incremental routes
+------------------------------------------
+
+In E the route stage's hold round added 490 buffers, and the incremental
+route that follows it ended in congestion (GRT-0116) on two to three gcell
+edges, each one track over its capacity:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+        comment: capacity:18 usage:19 overflow:1
+        bbox = (140.2200, 94.0500) - (140.7900, 94.6200) on Layer -
+
+A first change routed every net again after such a pass. That route
+reached -199 ps at SS, since the rerouted band took detours, and the stage
+then stopped with EST-0104 (inconsistent parasitics state) when it started
+incremental routing again, so it was replaced. The stage now accepts an
+incremental route that leaves at most 20 gcell edges over capacity, as
+detailed routing absorbed the one such edge of the fifth build, and fails
+beyond that. The global route stage's script thereby changed for the base
+as well, where no incremental route has left an edge over capacity.
+
+Settings taken
+--------------
+
+``flow/levels/compact.mk`` holds trial E's settings: channels and strips of
+12 um and 10 um, the channels at half density, global placement at 0.64,
+quad and blender pins in the band, no ECO room. Trial E's route stage with
+the accepting incremental route is the next run (below).
+
+Not run or not checked
+----------------------
+
+No trial reached detailed routing, so no trial has a routed figure, a
+sign-off run, an IR drop or a layout picture. D (10 um channels) was placed
+only. The trials ran at four to ten threads, so their figures will not
+repeat exactly at the clean run's thread count. The review's finding on the
+edge strips applies to B and F only, whose 4 um strips passed the power
+grid and the placement check's ``check_power_grid``; the chosen floorplan
+keeps 10 um strips.

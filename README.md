@@ -50,6 +50,32 @@ base stage: the ECO's patch and its script (eco/), the ECO's stage
 fault (tests/eco/), tests/signoff.sh, signoff/fpa_eco.toml (the [frozen]
 reason), signoff/pending, runs/ and the documents.
 
+**Compact derivative (`fpa_compact`): not signed off.** The ECO
+revision's function on a die of 208.062 x 160.110 um (33,312.8 um2, goal
+33,400 um2 or less), synthesized and laid out whole in build/compact from the
+same stage scripts with the settings of `flow/levels/compact.mk`
+(`make signoff-compact`). Eight floorplan trials were judged at global
+placement and global route (run record "Compact derivative: floorplan
+trials"). None has yet passed the global route stage, so the derivative has
+no routed database, no sign-off run and no views. Its bench passes on its
+RTL, and its index-map bank writes on the workload equal the ECO
+revision's (2,114), in the CI dry run at c8df22b.
+
+Files changed since v1.2 (`git diff --stat v1.2`) that a base or ECO stage
+reads: `flow/floorplan.tcl`, `flow/global_place.tcl` and the new
+`flow/level.tcl`, which take the outline and floorplan choices from the
+level's settings (`flow/levels/fpa.mk` holds the released values), the
+Makefile, which reads the level, and `flow/global_route.tcl`, which now
+accepts an incremental route that leaves at most 20 gcell edges over
+capacity. The floorplan and global placement stages were run again at 102fbf4
+and c8df22b on v1.2's inputs (the twelfth build's databases, 12 threads)
+and wrote databases byte for byte equal to v1.2's
+(2_1_floorplan.odb sha256 228dcdc3..., 3_1_global_place.odb 4a7a17ec...). The
+global route stage has not yet been run again on v1.2's input, so the
+released revisions' reproduction through that stage is open. The other
+changes (`flow/route.mk`'s utilization fault, the own checks, `tests/`,
+`tb/checks.sh`, `signoff/`, `runs/`, documents) are read by no stage.
+
 ## Targets and results
 
 Base revision: the frozen RTL (commit 4070049), final database of the
@@ -58,24 +84,24 @@ builds'). ECO revision: the twelfth build, its ECO stages at 4e127c6.
 Figures are from `signoff run` on each configuration in that build;
 runs/index.rst lists every run.
 
-| Target | Limit | Base revision | ECO revision |
-|---|---|---|---|
-| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | +5.2, +117.5, +176.2 ps |
-| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.9 ps |
-| Slew at SS | 320 ps | pass | pass (worst 316.5 ps) |
-| Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | 32.3 ps at SS |
-| Clock-pin slew at TT | 60 ps | 56.7 ps | 56.7 ps |
-| Static IR drop | 3% per rail | VDD 1.84%, VSS 1.21% | VDD 1.84%, VSS 1.21% |
-| Power at TT on the workload | | 117.8 mW (macros 98.2 mW) | 115.9 mW (macros 98.2 mW) |
-| Index-map bank writes on the workload | | 8,260 | 2,114 |
-| DRC, LVS | no violation | pass | pass |
-| Die area | <= 37,951 um2 | 37,950.2 um2 (222.048 x 170.910 um) | the same outline |
-| Cells | <= 100,000 | 88,711 placed (68,223 logic) | 89,010 placed (68,686 logic) |
-| Instances added or moved by the ECO | <= 300 | | 299 added, 0 moved |
-| SLVT share | <= 35% | 15.5% | 15.8% |
-| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | 4.00 |
-| Coverage | 90% of lines and branches | pass | pass |
-| Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the four new flip-flops, 865) |
+| Target | Limit | Base revision | ECO revision | Compact derivative |
+|---|---|---|---|---|
+| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | +5.2, +117.5, +176.2 ps | not routed; -33.3 ps at SS after the global route stage's setup repair (trial E) |
+| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.9 ps | not routed |
+| Slew at SS | 320 ps | pass | pass (worst 316.5 ps) | not routed |
+| Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | 32.3 ps at SS | not routed |
+| Clock-pin slew at TT | 60 ps | 56.7 ps | 56.7 ps | not routed |
+| Static IR drop | 3% per rail | VDD 1.84%, VSS 1.21% | VDD 1.84%, VSS 1.21% | not run |
+| Power at TT on the workload | | 117.8 mW (macros 98.2 mW) | 115.9 mW (macros 98.2 mW) | not run |
+| Index-map bank writes on the workload | | 8,260 | 2,114 | 2,114 (RTL, CI dry run at c8df22b) |
+| DRC, LVS | no violation | pass | pass | not run |
+| Die area | <= 37,951 um2 | 37,950.2 um2 (222.048 x 170.910 um) | the same outline | 33,312.8 um2 (208.062 x 160.110 um), goal <= 33,400 um2 |
+| Cells | <= 100,000 | 88,711 placed (68,223 logic) | 89,010 placed (68,686 logic) | not routed |
+| Instances added or moved by the ECO | <= 300 | | 299 added, 0 moved | none (laid out whole) |
+| SLVT share | <= 35% | 15.5% | 15.8% | not routed |
+| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | 4.00 | 4.00 (RTL bench, CI dry run at c8df22b) |
+| Coverage | 90% of lines and branches | pass | pass | not run |
+| Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the four new flip-flops, 865) | not run |
 
 Power figures are estimates on the typical-only SRAM model, whose power does
 not depend on writes, so the ECO's saving in the banks is not in them. The
@@ -114,6 +140,18 @@ Open:
   tree database; run record "Clock gates behind input ports").
 - The ECO's setup margin at SS is +5.2 ps and it uses 299 of its 300
   instances, so a further change would need room found first.
+- The compact derivative (issue "Compact derivative"): no floorplan trial
+  has passed the global route stage yet. With channels empty the band runs
+  at 75% and the route after the tree ends 170 ps short at SS; 8 um channels
+  do not route; channels fully open leave no room for the banks' hold
+  buffers; at half density (trial E) the stage's setup repair reaches
+  -33.3 ps, and the incremental route after its hold round left three gcell
+  edges one track over capacity, which the stage now accepts. No routed
+  database, sign-off run, own check on a routed database, views, release
+  1.3 or `runs/compact/final.png` exists yet.
+- The global route stage's script changed for the derivative, and that
+  stage has not yet been run again on v1.2's input to show that the
+  released revisions still build exactly as in v1.2.
 
 ## Use
 
@@ -124,13 +162,15 @@ the model check.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, four-state reset check and its fault, `signoff run --only lock,design,bench,mutants,coverage`, the bank-write check and the bench faults, the ECO patch fault, and beside them the flow through placement, `signoff run --early` and the floorplan and scan target check with its fault |
+| `make ci` | The test command: model tests, four-state reset check and its fault, `signoff run --only lock,design,bench,mutants,coverage`, the bank-write check and the bench faults, the ECO patch fault, and beside them the flow through placement, `signoff run --early` and the floorplan and scan target check with its fault; for the compact derivative, `signoff run --only lock,design,bench`, its bank-write check, its flow through placement, `signoff run --early` on its placed database and the floorplan and scan target check with its fault |
 | `make signoff` | Both revisions: the flow to GDS, the ECO stage, `signoff run` on both configurations, every own check with its fault, and the views (tests/signoff.sh); hours |
 | `make final` | The flow to the final database, netlist, DEF and GDS: synthesis, floorplan, grid, scan, placement, clock tree, global and detailed routing, the threshold-voltage stage on the routed database, fill |
 | `make route`, `make eco-vt`, `make eco-size` | The flow to the routed database; the threshold-voltage stage (`SETUP_TARGET`, `HOLD_TARGET` in ps); the sizing round after it |
 | `make final ROUTED_REPAIR=0`, `=size`, `=1` | The final stage straight from detailed routing, through the sizing round (`LONG_NET_UM`), or through the older repair rounds that move cells (default `vt`, the threshold-voltage stage) |
 | `make eco-function` | The functional ECO on the base's final database: the patch, placement, routing, the Vt swaps (`make eco-swap`), fill and streaming (`ECO_ROUTE=0` stops after placement) |
 | `make views`, `make views-eco` | Hand-off views of either revision in build/*/views/ |
+| `make signoff-compact`, `make views-compact`, `make place-compact` | The compact derivative (`LEVEL=compact`, build/compact): the flow from its RTL to GDS, `signoff run signoff/fpa_compact.toml` and every own check with its fault (tests/signoff_compact.sh); its views; its flow through placement |
+| `tb/checks.sh compact` | The derivative's RTL on every bench run with the ECO revision's model, and its index-map bank writes on the workload against the ECO revision's |
 | `make port-gates` | Clock gates whose enable starts at an input port, with their clock offset from the mean, setup at SS and hold at FF (`GATES_ODB`, `GATES_SPEF`) |
 | `make scan-sim-final`, `make scan-sim-fault`, `make scan-sim-eco` | Scan shift through every chain, and the broken-chain fault |
 | `make clocks-final`, `make cells`, `make utilization-final`, `make targets` | Port registers about the mean clock arrival, SLVT share and hold-buffer area, utilization and ECO room, floorplan targets; each has a `-fault` target |
