@@ -15,6 +15,9 @@ set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-M7 0.15
 
 # route, and the congestion picture
+# A report left by an earlier run in the same folder would be read as this
+# route's hot spots.
+file delete $reports/global_route_congestion.rpt
 # The router runs inside the viewer so that its congestion map is filled. A
 # route that ends with overflow fails after the hot spots are written.
 gui::show {
@@ -74,29 +77,7 @@ if {$antenna_violations} {
 # nets are routed again around the legalised cells.
 estimate_parasitics -global_routing
 
-# The incremental route reroutes only the changed nets around the others.
-# On the compact outline it left two or three gcell edges one track over
-# capacity after the hold buffers went in, which detailed routing absorbs,
-# as it did on the fifth build. Such a pass is accepted; more than
-# incremental_overflow_limit overflowed edges fail the stage.
-set incremental_overflow_limit 20
-proc end_incremental_route {report} {
-  global incremental_overflow_limit
-  file delete $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  set edges 0
-  if {[file exists $report]} {
-    set markers [open $report]
-    set edges [regexp -all -line {^\s*bbox = } [read $markers]]
-    close $markers
-  }
-  set ::route_overflow_edges $edges
-  if {$edges > $incremental_overflow_limit} {
-    error "incremental route left $edges gcell edges over capacity, see $report"
-  } elseif {$edges > 0} {
-    puts "incremental route left $edges gcell edges over capacity, for detailed routing"
-  }
-}
+source flow/route_overflow.tcl
 
 # constraints on the routed parasitics
 # The port delays count from the register nearest the mean clock arrival,
@@ -127,7 +108,7 @@ report_corners "after setup repair"
 set hold_before [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] hold*]]
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
-end_incremental_route $reports/global_route_congestion_hold.rpt
+end_incremental_route
 connect_supplies
 
 # setup again after hold
@@ -141,7 +122,7 @@ global_route -start_incremental
 repair_timing -setup -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
-end_incremental_route $reports/global_route_congestion_hold.rpt
+end_incremental_route
 connect_supplies
 set hold_added [expr {[llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] hold*]] - $hold_before}]
 

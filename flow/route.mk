@@ -22,7 +22,7 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/stamps/cts
 	$(call STAGE,cts)
 
 $(BUILD)/stamps/global_route: $(BUILD)/4_1_cts.odb FORCE
-	$(call stamp,$< flow/global_route.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),)
+	$(call stamp,$< flow/global_route.tcl flow/route_overflow.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),)
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/stamps/global_route
 	$(call STAGE,global_route)

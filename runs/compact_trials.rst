@@ -186,8 +186,9 @@ The route stage and its incremental routes
 ------------------------------------------
 
 In E the route stage's hold round added 490 buffers, and the incremental
-route that follows it ended in congestion (GRT-0116) on two to three gcell
-edges, each one track over its capacity:
+route that follows it stopped the stage in congestion (GRT-0116). The
+congestion reports in E's folder list two or three gcell edges, each one
+track over its capacity, for example:
 
 .. code-block:: text
 
@@ -204,13 +205,46 @@ detailed routing absorbed the one such edge of the fifth build, and fails
 beyond that. The global route stage's script thereby changed for the base
 as well, where no incremental route has left an edge over capacity.
 
+Trial E's route stage was run again with the accepting route (the script
+of ff014df, 10 threads). Both incremental passes after the hold rounds ended
+with edges over capacity, which the router now only warned of (GRT-0115),
+and the stage ended at -32.3 ps and 63 ps of TNS at SS, against the
+released -27.8 ps and 373 ps, with 1,121 hold buffers added (released
+1,058). The stage's summary read no overflow, which was wrong: the router
+had written the markers of each incremental pass to the report named in the
+stage's first route, not to the one that the script passed with the pass,
+and the script counted the file it had named. The last pass had left three
+edges, each one track over capacity, at x = 62, 68 and 127 um in the band.
+The script now counts the report that the router writes (flow/route_overflow.tcl),
+deletes it before each pass, and stops on a report that it cannot read;
+``tclsh tests/route/overflow_check.tcl`` runs the count on a router stand-in
+with 0, 3, 20 and 21 markers and a report without one, and fails when the
+limit is raised to 30.
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   after global route, WC setup WNS -32.3 TNS -63, WC hold WNS 26.3 TNS 0, BC setup WNS 153.0 TNS 0, BC hold WNS 8.6 TNS 0
+   core_clk WC: 13778 registers, insertion 340.1 to 506.4 ps, mean 408.3, spread 166.3 ps; 2997 port registers -68.2 to +42.4 ps of the mean, -58.7 to +51.8 ps of their own mean; 16 macros -28.0 to +11.9 ps of the mean
+
+The clock figures show the next fault. The insertion spread is 166 ps
+against the released 138 ps, and the port registers lie -68.2 to +42.4 ps
+from the mean at SS, against the released -30.2 to +38.1 ps, although the
+tree stage moved 427 early port registers behind 54 buffers and 277 late
+ones up a level. A port register 68 ps early is outside the 45.5 ps that
+the port budgets allow. The worst setup path after the tree runs from a
+write-back forwarding register on the ungated register tree, clocked at
+463 ps at SS behind seven delay buffers that the tree builder put at its
+root, into ``allocator.fl_changed[0]`` on the FL clock gate's branch,
+clocked at 325 ps, so the path loses 138 ps to skew.
+
 Settings taken
 --------------
 
 ``flow/levels/compact.mk`` holds trial E's settings: channels and strips of
 12 um and 10 um, the channels at half density, global placement at 0.64,
-quad and blender pins in the band, no ECO room. Trial E's route stage with
-the accepting incremental route is the next run (below).
+quad and blender pins in the band, no ECO room. Trial E was taken on to
+detailed routing (below).
 
 Not run or not checked
 ----------------------

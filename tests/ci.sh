@@ -43,6 +43,7 @@ function_group() {
   step bank_writes tb/checks.sh bank_writes
   step bench_faults tb/checks.sh faults
   step eco_patch_fault make eco-patch-fault
+  step route_overflow tclsh tests/route/overflow_check.tcl
 }
 
 flow_group() {
@@ -75,7 +76,7 @@ flow_group
 wait "$function_pid"
 wait "$compact_pid"
 
-steps="model_tests four_state four_state_fault function bank_writes bench_faults eco_patch_fault flow early targets targets_fault"
+steps="model_tests four_state four_state_fault function bank_writes bench_faults eco_patch_fault route_overflow flow early targets targets_fault"
 steps="$steps compact_rtl compact_function compact_bank_writes compact_flow compact_early compact_targets compact_targets_fault"
 passed=0
 failed=0

@@ -61,19 +61,20 @@ no routed database, no sign-off run and no views. Its bench passes on its
 RTL, and its index-map bank writes on the workload equal the ECO
 revision's (2,114), in the CI dry run at c8df22b.
 
-Files changed since v1.2 (`git diff --stat v1.2`) that a base or ECO stage
-reads: `flow/floorplan.tcl`, `flow/global_place.tcl` and the new
+Files changed since v1.2 (`git diff --stat e3ce6ec`) that a base or ECO
+stage reads: `flow/floorplan.tcl`, `flow/global_place.tcl` and the new
 `flow/level.tcl`, which take the outline and floorplan choices from the
 level's settings (`flow/levels/fpa.mk` holds the released values), the
 Makefile, which reads the level, and `flow/global_route.tcl`, which now
 accepts an incremental route that leaves at most 20 gcell edges over
-capacity. The floorplan and global placement stages were run again at 102fbf4
-and c8df22b on v1.2's inputs (the twelfth build's databases, 12 threads)
-and wrote databases byte for byte equal to v1.2's
-(2_1_floorplan.odb sha256 228dcdc3..., 3_1_global_place.odb 4a7a17ec...). The
-global route stage has not yet been run again on v1.2's input, so the
-released revisions' reproduction through that stage is open. The other
-changes (`flow/route.mk`'s utilization fault, the own checks, `tests/`,
+capacity. Each of the three changed stages was run again on v1.2's input
+(the twelfth build's databases, 12 threads) and wrote a database byte for
+byte equal to v1.2's: the floorplan stage at 102fbf4 and c8df22b
+(2_1_floorplan.odb sha256 228dcdc3...), the global placement stage at
+102fbf4 (3_1_global_place.odb 4a7a17ec...) and the global route stage at
+ff014df (5_1_global_route.odb 05bd7ad3...). No later base stage's input
+changed, so the base and the ECO build as in v1.2. The other changes
+(`flow/route.mk`'s utilization fault, the own checks, `tests/`,
 `tb/checks.sh`, `signoff/`, `runs/`, documents) are read by no stage.
 
 ## Targets and results
@@ -149,9 +150,6 @@ Open:
   edges one track over capacity, which the stage now accepts. No routed
   database, sign-off run, own check on a routed database, views, release
   1.3 or `runs/compact/final.png` exists yet.
-- The global route stage's script changed for the derivative, and that
-  stage has not yet been run again on v1.2's input to show that the
-  released revisions still build exactly as in v1.2.
 
 ## Use
 
