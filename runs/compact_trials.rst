@@ -249,10 +249,14 @@ detailed routing (below).
 Not run or not checked
 ----------------------
 
-No trial reached detailed routing, so no trial has a routed figure, a
-sign-off run, an IR drop or a layout picture. D (10 um channels) was placed
-only. The trials ran at four to ten threads, so their figures will not
-repeat exactly at the clean run's thread count. The review's finding on the
+D (10 um channels) was placed only. The trials ran their placement, tree
+and global route stages at the thread count of their make command (four to
+ten), but the stages that set their own thread count (detailed routing,
+extraction and the threshold-voltage stage) take it from the variables file
+of the synthesis run, which ran at four. Trial E's detailed routing was
+therefore stopped after pin access, 7 minutes in at four threads, and
+started again at 14 with that file edited in the trial's folder. None of
+the trials' figures will repeat exactly at the clean run's thread count. The review's finding on the
 edge strips applies to B and F only, whose 4 um strips passed the power
 grid and the placement check's ``check_power_grid``; the chosen floorplan
 keeps 10 um strips.

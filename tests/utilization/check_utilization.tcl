@@ -29,6 +29,7 @@ proc fail {message} {
 # core
 set cell_area 0.0
 set macro_area 0.0
+set macro_edges {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -37,6 +38,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [area $box]}]
+    lappend macro_edges [$box xMin] [$box xMax]
     continue
   }
   lappend cells $box
@@ -61,12 +63,14 @@ if {$utilization > $most} {
 
 # room for the ECO
 # The partial blockages in front of the index-map channel mouths keep room
-# for the ECO's cells. Taps count here, since they take sites too.
+# for the ECO's cells. Taps count here, since they take sites too. A partial
+# blockage from one macro's edge to another's is a pin channel's, not room.
 set room_limit 60.0
 set rooms 0
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] || [$blockage getMaxDensity] <= 0} continue
   set room [$blockage getBBox]
+  if {[$room xMin] in $macro_edges && [$room xMax] in $macro_edges} continue
   set used 0.0
   foreach box $cells {
     set width [expr {min([$box xMax], [$room xMax]) - max([$box xMin], [$room xMin])}]

@@ -1,12 +1,21 @@
 # a database with the first room at the index-map interface packed with cells,
-# or, on a level that keeps no room, with cells added over a fifth of the core
+# or, on a level that keeps no room, with cells added over a fifth of the core;
+# a partial blockage from one macro's edge to another's is a pin channel's
 read_db $::env(UTIL_DB)
 set block [ord::get_db_block]
 
+set macro_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
 set room ""
 foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] in $macro_edges && [$box xMax] in $macro_edges} continue
   if {[$blockage isSoft] && [$blockage getMaxDensity] > 0} {
-    set room [$blockage getBBox]
+    set room $box
     break
   }
 }
