@@ -318,14 +318,18 @@ again, and the column names the run record that holds their result.
      - The plan gives pass levels against the released layout's figures at the same stages.
        IR drop and the port budgets are sign-off's checks on the routed derivative.
      - Floorplan trials; sign-off of the routed derivative
-     - Open: no trial has yet passed the global route stage.
+     - Trial E (routed): IR drop 1.30% (VDD) and 1.14% (VSS) pass; the port budgets fail, with
+       11 port registers beyond 45.5 ps of the mean at SS (worst 70 ps), and setup misses by
+       9.8 ps at SS.
    * - Later, in the review of the compact derivative's plan. The derivative's scan chains were
        not given, and the ECO's exception to the chain rule does not carry over.
      - minor
      - The plan states that the derivative is stitched whole as the base, 16 chains differing by
        at most one.
      - Scan shift simulation through every chain of the derivative, floorplan targets check
-     - Open: scan shift runs on the routed derivative.
+     - Scan shift passes (trial E, routed): 16 chains, 13,778 flip-flops, 4,096 bits checked, and
+       the broken-chain fault fails as it must. The lengths are 860 to 862, so they differ by two,
+       against the plan's one: open.
    * - Later, in the review of the compact derivative's plan. The testbench named for the
        derivative might lack the ECO's runs.
      - minor

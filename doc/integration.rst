@@ -429,10 +429,12 @@ Compact derivative
 ``fpa_compact`` is a separate hardened block with the ECO revision's
 function on a smaller outline, for the cost-down product. It has the same
 ports, edges, layers, clock, reset, scan chains and supply pair as the
-released revisions, and the same port budgets. It is not signed off: no
-build of it has yet passed the global route stage (run record "Compact
-derivative: floorplan trials"), so the figures below come from its placed
-trial databases and no view of it has been written.
+released revisions, and the same port budgets. It is not signed off. The figures below come
+from trial E of the run record "Compact derivative: floorplan trials",
+whose routed database misses setup at SS by 9.8 ps on the flow's timing and
+places 491 port registers more than 30 ps from the mean clock arrival, so
+the port budgets do not yet hold for it, and the pin positions are that
+trial's.
 
 =====================  ==================================================
 Item                   Derivative

@@ -557,7 +557,7 @@ electrical targets are those of the released revisions. Its configuration is
 ``signoff/fpa_compact.limits.toml``: the released limits with the die at
 33,400 um2 or less, 12% below the released 37,950.2 um2. Its build folder is
 ``build/compact``. The testbench, its models and its cases are those of
-release 1.2 (tag ``v1.2``), locked from then on, and the derivative runs the
+release 1.2 (commit e3ce6ec), locked from then on, and the derivative runs the
 ECO revision's bench list, with ``+revision=eco`` on the pileup and vector
 runs, so that the dropped write is checked as on the ECO revision.
 

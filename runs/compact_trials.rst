@@ -238,6 +238,97 @@ write-back forwarding register on the ungated register tree, clocked at
 root, into ``allocator.fl_changed[0]`` on the FL clock gate's branch,
 clocked at 325 ps, so the path loses 138 ps to skew.
 
+Trial E routed
+--------------
+
+Trial E was taken on from its route stage to the final database with the
+flow's own stages (detailed routing at 14 threads, extraction, the
+threshold-voltage stage, the final stage), in its own folder. Detailed
+routing took 3,403 s and 16.6 GB and ended clean, and the threshold-voltage
+stage took the slack at SS from -48.7 ps to -9.8 ps:
+
+.. code-block:: text
+
+   Completing 100% with 28022 violations.     (iteration 0; released 25,653)
+   Completing 100% with 7094 violations.      (iteration 1; released 5,675)
+   router violations: 0, antenna violations: 0
+   after detailed route, WC setup WNS -48.7 TNS -2026, WC hold WNS 22.9 TNS 0, BC setup WNS 161.5 TNS 0, BC hold WNS -2.2 TNS -2
+   setup: 299 paths kept, 0 undone, 1187 cells to SLVT; hold guard at FF -2.2 ps
+   clock paths: 20 buffers swapped one Vt for useful skew, of 62 tried
+   SLVT: 12830 of 87334 cells (14.7%)
+   after the Vt swaps, WC setup WNS -9.8 TNS -15, WC hold WNS 3.5 TNS 0, BC setup WNS 161.5 TNS 0, BC hold WNS 0.9 TNS 0
+
+After detailed routing the derivative read better than the released layout
+at the same point (-48.7 ps and 2.0 ns of TNS, against -61.6 ps and 2.1 ns),
+but the threshold-voltage stage, which took the released layout to +5.6 ps,
+stopped at -9.8 ps with 15 ps of TNS. Fifteen of its twenty useful-skew swaps
+slowed buffers of the write-back buffer's entry clock from LVT to RVT. The layout picture is
+``runs/compact/final.png``, written by the final stage (flow/final.tcl).
+
+Own checks and sign-off of trial E
+----------------------------------
+
+``THREADS=14 SIGNOFF_ARGS=--record tests/signoff_compact.sh`` ran in trial
+E's folder on its final database. The own checks:
+
+.. code-block:: text
+
+   === four_state: passed            === four_state_fault: passed
+   === scan_shift: passed            === scan_shift_fault: passed
+   === targets: passed               === targets_fault: passed
+   === cells: passed                 === cells_fault: passed
+   === clocks: FAILED                === clocks_fault: passed
+   === utilization: passed           === utilization_fault: passed
+   === views: passed
+   SCAN PASS: 16 chains, 13778 flops, 4096 bits checked
+   cells 87334, SLVT 12830 (14.7%, limit 35%)
+   hold buffers 6497, 473.6 um2 of 12568.9 um2 (3.77%, limit 10%)
+   core 32522.2 um2, cells 12568.9 um2, macros 11235.8 um2, utilization 73.2%
+   WC: 2997 port registers, -70.0 to +42.2 ps of the mean
+   FAIL WC: 491 port registers more than 30.0 ps from the mean arrival
+
+``signoff run signoff/fpa_compact.toml`` failed three groups and passed
+the others that had finished (lock, size, placement, structure, grid,
+coverage, design, crossings, macros, bench, lvs, parasitics, corners,
+equiv, power, ir, routing, exceptions, constrained, sdc, gatesim, rtl,
+drc):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/FF: 7 pins over; worst place20388/A 0.3264 ns (at most 0.32), place20387/A 0.325 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.009842 ns (at least 0), writeback_buffer.forward_slot0[8]$_DFF_P_/QN to allocator.fl_changed[0]$_DFF_P_/D; 2 of 28913 endpoints miss, by 0.01547 ns in all
+   FAIL  clocks       6 of 10 items passed
+           fail port_skew/func/SS/core_clk: 0.070037 ns (at most 0.04545), fabric_link.fill_data[191]$_DFF_P_/CLK at 0.297, mean 0.367; 11 of 3020 port registers over
+           fail slew/func/TT: 133.29 ps (at most 60), lane_stage.slot_entry[2].entry_q[187]$_DFF_P_/CLK; 27 of 13778 pins over
+
+The run ended in ``SIGNOFF FAIL fpa_compact (not signed off): 25 passed;
+failed: slack, clocks, electrical``, with setup at SS, TT and FF of -9.8,
++105.7 and +160.5 ps, hold of +3.5, +2.5 and +0.9 ps, static IR drop of
+1.30% on VDD and 1.14% on VSS, 116.0 mW on the workload, a die of 33,313
+um2 against its goal of 33,400 um2, DRC and LVS clean, and the mutants'
+survivors 13, 99 and 107 as on the released revisions. The sign-off's setup
+slack equals the flow's to the picosecond, on the same path. The views were
+written and checked (``PASS fpa.gds: top cell fpa, 208.062 x 160.110 um``,
+``PASS fpa.lef: 1502 pins for 1502 ports``), but they are a failing
+trial's. Its figures were written to the trial folder's runs/signoff.csv by
+``--record`` and are not committed, since the record holds signed-off runs. The faults that the next build must remove are these:
+
+* Setup at SS on the loop from the write-back buffer's forwarding registers
+  into the change flags, which the clock tree leaves about 140 ps behind.
+* Eleven port registers beyond 45.5 ps of the mean at SS (the worst,
+  ``fabric_link.fill_data[191]``, 70 ps early), and 491 beyond the plan's
+  30 ps, where the released layout's port registers lay -30.4 to +31.8 ps
+  from the mean after the tree.
+* Clock-pin slew at TT of 133 ps on 27 pins of a lane slot's gated clock,
+  and 8 clock leaf nets with one pin and no wire, which the views' SPEF
+  left out (``clknet_leaf_19_clk_regs`` and seven more).
+* Slew at FF of 0.326 ns on seven pins, 6 ps over the limit.
+* The scan chains are 860 to 862 flip-flops long (one of 860, twelve of
+  861, three of 862), so they differ by two where the plan asks for one.
+  The scan shift simulation passes on all sixteen.
+
 Settings taken
 --------------
 

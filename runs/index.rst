@@ -550,6 +550,33 @@ the row says otherwise.
      - none with 12 um channels; 8 um channels did not converge
      -
      - 12,451 to 12,698 after the tree
+   * - Global route stage again on v1.2's input (twelfth build's database)
+     - ff014df and 5424239, 12 threads
+     - global route; database byte for byte equal to v1.2's
+     - -27.8 (as v1.2)
+     - -0.373
+     - +27.1
+     - 0
+     -
+     -
+   * - Compact derivative, trial E routed in its own folder, own checks and ``signoff run signoff/fpa_compact.toml``
+     - ff014df (stage scripts and settings), 14 threads from detailed routing
+     - SIGNOFF FAIL fpa_compact (25 passed; slack, clocks, electrical failed); own checks 12 passed, clocks failed
+     - -9.8 (sign-off)
+     - -0.015
+     - +0.9 at FF (sign-off)
+     - 3 gcell edges after the route stage's last incremental pass
+     - 0 router markers; sign-off DRC and LVS pass
+     - 12,569
+   * - CI script on a clean clone (``.ci/run``, empty HOME, ``make ci THREADS=4``)
+     - 852abd1
+     - 19 steps passed, 0 failed, 16 min
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records:
 

@@ -50,16 +50,22 @@ base stage: the ECO's patch and its script (eco/), the ECO's stage
 fault (tests/eco/), tests/signoff.sh, signoff/fpa_eco.toml (the [frozen]
 reason), signoff/pending, runs/ and the documents.
 
-**Compact derivative (`fpa_compact`): not signed off.** The ECO
-revision's function on a die of 208.062 x 160.110 um (33,312.8 um2, goal
-33,400 um2 or less), synthesized and laid out whole in build/compact from the
-same stage scripts with the settings of `flow/levels/compact.mk`
-(`make signoff-compact`). Eight floorplan trials were judged at global
-placement and global route (run record "Compact derivative: floorplan
-trials"). None has yet passed the global route stage, so the derivative has
-no routed database, no sign-off run and no views. Its bench passes on its
-RTL, and its index-map bank writes on the workload equal the ECO
-revision's (2,114), in the CI dry run at c8df22b.
+**Compact derivative (`fpa_compact`): not signed off.** The ECO revision's
+function on a die of 208.062 x 160.110 um (33,312.8 um2, goal 33,400 um2 or
+less), synthesized and laid out whole in build/compact from the same stage
+scripts with the settings of `flow/levels/compact.mk` (`make
+signoff-compact`). Eight floorplan trials were judged at global placement and global
+route (run record "Compact derivative: floorplan trials"). Trial E, whose
+settings the level holds (12 um channels at half density, 10 um strips), was
+routed in its own folder: detailed routing ended with no violation, and the
+threshold-voltage stage left setup at SS 9.8 ps short (TNS 15 ps), hold +3.5
+ps at SS and +0.9 ps at FF, on the flow's own timing, and its sign-off ended in
+`SIGNOFF FAIL fpa_compact` (slack, clocks, electrical). runs/compact/final.png
+is that database's picture (written by the final stage, flow/final.tcl). The
+clean run from an empty folder, the release run and release 1.3 have not
+been made. The bench passes on the derivative's RTL, and its index-map bank
+writes on the workload equal the ECO revision's (2,114), in the CI dry runs
+at c8df22b and 852abd1.
 
 Files changed since v1.2 (`git diff --stat e3ce6ec`) that a base or ECO
 stage reads: `flow/floorplan.tcl`, `flow/global_place.tcl` and the new
@@ -72,7 +78,7 @@ capacity. Each of the three changed stages was run again on v1.2's input
 byte equal to v1.2's: the floorplan stage at 102fbf4 and c8df22b
 (2_1_floorplan.odb sha256 228dcdc3...), the global placement stage at
 102fbf4 (3_1_global_place.odb 4a7a17ec...) and the global route stage at
-ff014df (5_1_global_route.odb 05bd7ad3...). No later base stage's input
+ff014df and 5424239 (5_1_global_route.odb 05bd7ad3...). No later base stage's input
 changed, so the base and the ECO build as in v1.2. The other changes
 (`flow/route.mk`'s utilization fault, the own checks, `tests/`,
 `tb/checks.sh`, `signoff/`, `runs/`, documents) are read by no stage.
@@ -83,26 +89,33 @@ Base revision: the frozen RTL (commit 4070049), final database of the
 twelfth build (19689af, identical in every figure to the ninth and eleventh
 builds'). ECO revision: the twelfth build, its ECO stages at 4e127c6.
 Figures are from `signoff run` on each configuration in that build;
-runs/index.rst lists every run.
+runs/index.rst lists every run. Compact derivative: trial E of the run
+record "Compact derivative: floorplan trials", routed in its own folder
+with the stage scripts and settings of ff014df (the global route stage's
+count of overflowed edges was corrected after it, at 5424239), with
+`signoff run signoff/fpa_compact.toml` ending in `SIGNOFF FAIL fpa_compact:
+25 passed; failed: slack, clocks, electrical`; the bank writes, the
+hit rate and the bench come from the CI dry runs. The die area limit
+of the derivative is its own goal, 33,400 um2.
 
 | Target | Limit | Base revision | ECO revision | Compact derivative |
 |---|---|---|---|---|
-| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | +5.2, +117.5, +176.2 ps | not routed; -33.3 ps at SS after the global route stage's setup repair (trial E) |
-| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.9 ps | not routed |
-| Slew at SS | 320 ps | pass | pass (worst 316.5 ps) | not routed |
-| Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | 32.3 ps at SS | not routed |
-| Clock-pin slew at TT | 60 ps | 56.7 ps | 56.7 ps | not routed |
-| Static IR drop | 3% per rail | VDD 1.84%, VSS 1.21% | VDD 1.84%, VSS 1.21% | not run |
-| Power at TT on the workload | | 117.8 mW (macros 98.2 mW) | 115.9 mW (macros 98.2 mW) | not run |
-| Index-map bank writes on the workload | | 8,260 | 2,114 | 2,114 (RTL, CI dry run at c8df22b) |
-| DRC, LVS | no violation | pass | pass | not run |
-| Die area | <= 37,951 um2 | 37,950.2 um2 (222.048 x 170.910 um) | the same outline | 33,312.8 um2 (208.062 x 160.110 um), goal <= 33,400 um2 |
-| Cells | <= 100,000 | 88,711 placed (68,223 logic) | 89,010 placed (68,686 logic) | not routed |
+| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | +5.2, +117.5, +176.2 ps | -9.8, +105.7, +160.5 ps (trial E, routed; fails at SS) |
+| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.9 ps | +3.5, +2.5, +0.9 ps (trial E) |
+| Slew at SS | 320 ps | pass | pass (worst 316.5 ps) | pass at SS (worst 317.5 ps); 7 pins over at FF, worst 326.4 ps (trial E) |
+| Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | 32.3 ps at SS | fails: 70.0 ps at SS, 11 port registers over (trial E) |
+| Clock-pin slew at TT | 60 ps | 56.7 ps | 56.7 ps | fails: 133.3 ps on 27 pins (trial E) |
+| Static IR drop | 3% per rail | VDD 1.84%, VSS 1.21% | VDD 1.84%, VSS 1.21% | VDD 1.30%, VSS 1.14% (trial E) |
+| Power at TT on the workload | | 117.8 mW (macros 98.2 mW) | 115.9 mW (macros 98.2 mW) | 116.0 mW (trial E) |
+| Index-map bank writes on the workload | | 8,260 | 2,114 | 2,114 (RTL, CI dry runs at c8df22b and 852abd1) |
+| DRC, LVS | no violation | pass | pass | pass (trial E) |
+| Die area | <= 37,951 um2 (derivative <= 33,400 um2) | 37,950.2 um2 (222.048 x 170.910 um) | the same outline | 33,312.8 um2 (208.062 x 160.110 um), goal <= 33,400 um2 |
+| Cells | <= 100,000 | 88,711 placed (68,223 logic) | 89,010 placed (68,686 logic) | 87,334 placed (68,686 logic; trial E) |
 | Instances added or moved by the ECO | <= 300 | | 299 added, 0 moved | none (laid out whole) |
-| SLVT share | <= 35% | 15.5% | 15.8% | not routed |
-| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | 4.00 | 4.00 (RTL bench, CI dry run at c8df22b) |
-| Coverage | 90% of lines and branches | pass | pass | not run |
-| Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the four new flip-flops, 865) | not run |
+| SLVT share | <= 35% | 15.5% | 15.8% | 14.7% (trial E) |
+| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | 4.00 | 4.00 (RTL bench, CI dry runs) |
+| Coverage | 90% of lines and branches | pass | pass | pass (trial E) |
+| Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the four new flip-flops, 865) | 16 chains, 13,778 flip-flops, 860 to 862 a chain (trial E) |
 
 Power figures are estimates on the typical-only SRAM model, whose power does
 not depend on writes, so the ECO's saving in the banks is not in them. The
@@ -141,15 +154,12 @@ Open:
   tree database; run record "Clock gates behind input ports").
 - The ECO's setup margin at SS is +5.2 ps and it uses 299 of its 300
   instances, so a further change would need room found first.
-- The compact derivative (issue "Compact derivative"): no floorplan trial
-  has passed the global route stage yet. With channels empty the band runs
-  at 75% and the route after the tree ends 170 ps short at SS; 8 um channels
-  do not route; channels fully open leave no room for the banks' hold
-  buffers; at half density (trial E) the stage's setup repair reaches
-  -33.3 ps, and the incremental route after its hold round left three gcell
-  edges one track over capacity, which the stage now accepts. No routed
-  database, sign-off run, own check on a routed database, views, release
-  1.3 or `runs/compact/final.png` exists yet.
+- The compact derivative: trial E's routed database misses setup at SS by
+  9.8 ps on the flow's timing. The loop into the change flags loses 138 ps
+  to skew between the ungated register tree, which the tree builder delays
+  behind seven buffers, and the FL clock gate's branch, and one fabric fill
+  register sat 65 ps early of the mean after the tree. No clean run from an
+  empty folder, release run, views or release 1.3 exists yet.
 
 ## Use
 
