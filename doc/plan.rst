@@ -679,13 +679,47 @@ Routing and repair
 ~~~~~~~~~~~~~~~~~~
 
 The global route stage reroutes the nets that its repairs change
-incrementally. On the derivative, that ended in congestion after the hold
-buffers went in, where the route of every net had none. The stage then
-routes every net again, which on the released layout never happens, since
-its incremental routes end without overflow.
+incrementally. On the derivative, the last incremental pass after the hold
+buffers can end with a few gcell edges over capacity (3 on trial E), where
+the route of every net had none; the stage accepts at most 20 such edges
+and fails beyond that. The released layout's incremental passes end without
+overflow.
 
-Scan is as released: 16 chains stitched by location, of lengths that differ
-by at most one, since the derivative is stitched whole.
+Clock tree
+~~~~~~~~~~
+
+The tree builder balances the gated branches against the ungated register
+tree coarsely, and the denser derivative leaves its port registers further
+from the mean arrival than the released layout does: after trial E's tree
+the branch means at SS ran from -32.8 to +57.4 ps of the mean, and its
+routed database had 493 port registers more than 30 ps from it (the fill
+registers of the fabric link down to -70 ps). Two steps on the derivative's
+level alone, in the tree stage (``CTS_BRANCH_WINDOW`` = 12, flow/levels):
+
+- Each branch that holds port registers, the registers below one clock
+  gate or the ungated ones, moves as a whole to within 12 ps of the mean at
+  SS: delay buffers go in front of an early gate, and a late branch loses a
+  buffer that the step added or one of the tree builder's single-load delay
+  buffers above it. Port registers below a gate are then left to their
+  branch, not split to their trunk's depth. Branches without port
+  registers stay as the tree builder left them: moving every branch took
+  the first global route from -83.7 to -114.6 ps, on clock gate enables
+  launched from the delayed branches.
+- Registers that the tree builder hung on a trunk get a leaf buffer of their
+  own, and tree buffers left without a load go.
+
+The final database comes from the sizing round after the threshold-voltage
+swaps (``ROUTED_REPAIR`` = size), which first moves port registers in the
+routed tree (the clock round's fixes, up to four rounds), then repairs slew
+at both corners, sizes for setup and repairs hold, and routes again only the
+nets that it changed. On trial E's routed database the port fixes took the
+registers beyond 30 ps from 493 to 35, the worst from 70.0 to 38.1 ps, as
+estimated for the moved nets.
+
+Scan is as released: 16 chains stitched by location. The split into chains
+gives lengths that differ by at most one, and each synchronizer's first
+stage then moves beside its second stage, which on the derivative left
+lengths of 860 to 862.
 
 Each floorplan is judged at global placement and at global route, against
 the released layout's figures at the same stages: no overflow at the end of

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/level.tcl
 read_corner_stage 3_3_scan_stitch.odb
 
 set db [ord::get_db]
@@ -165,6 +166,13 @@ foreach iterm $macro_clocks {
 }
 detailed_placement
 
+# clock branches about the mean arrival, on a level that sets a window
+# (flow/cts_branches.tcl); the released level leaves it empty
+set branch_level [expr {[level_setting CTS_BRANCH_WINDOW] ne ""}]
+if {$branch_level} {
+  source flow/cts_branches.tcl
+}
+
 # port registers near the mean arrival
 # The port budgets count from the mean arrival, so a port register more than
 # port_window from it at either corner is moved in the tree: a late one onto
@@ -204,7 +212,11 @@ foreach name [port_clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set driver [driver [$iterm getNet]]
   set leaf_buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+  # On a level that moves the branches, a register below a gate stays where
+  # it is: its branch has been moved as a whole, and on trial E's placement
+  # a late fill register split to its trunk's depth came out 74 ps early.
+  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]] ||
+      ($branch_level && [gate_above $iterm] ne "")} {
     if {[tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] > $port_window} {
       incr kept
     }
@@ -283,6 +295,9 @@ dict for {net_name members} $early {
   incr index
 }
 puts "port registers moved: $late late to the depth of their trunk behind $split_buffers copies of its driver, [tcl::mathop::+ 0 {*}[lmap members [dict values $early] {llength $members}]] early behind [dict size $early] buffers, $kept outside the window on gated leaves"
+if {$branch_level} {
+  puts "tree buffers without a load removed: [branch_clean]"
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -334,6 +349,9 @@ puts $summary [format "hold buffers %d, %.1f um2, %.2f%% of %.1f um2 of cells" \
 puts $summary [format "tree: %d trunk nets, %d leaf nets, %d clock gates moved" [llength $trunks] [llength $leaves] $gates_moved]
 puts $summary $final_slack
 puts $summary [clock_figures core_clk]
+if {$branch_level} {
+  puts $summary $branch_summary
+}
 close $summary
 puts [read [open $reports/cts.txt]]
 report_clock_skew -setup -digits 1 > $reports/cts_skew.rpt

@@ -32,7 +32,10 @@
 set port_window 22.0
 set port_limit 30.0
 set macro_guard 20.0
-set port_rounds 2
+# rounds: 2, unless the sourcing stage sets port_rounds first
+if {![info exists port_rounds]} {
+  set port_rounds 2
+}
 
 proc port_clock_pins {} {
   set inputs {}

@@ -1,4 +1,6 @@
-# Sizing round on the routed database, after the threshold-voltage stage.
+# Sizing round on the routed database, after the threshold-voltage stage:
+# port registers about the mean clock arrival, slew, then setup by sizing
+# and hold. ROUTED_REPAIR = size takes the final database from here.
 #
 # The allocator loop keeps failing paths whose cells are all SLVT already,
 # so only larger cells gain more. Sizing and pin swaps change no net's
@@ -15,6 +17,24 @@ set hold_target $::env(HOLD_TARGET)
 set before [report_corners "after the threshold-voltage stage"]
 eco_snapshot
 set hold_before [llength [lsearch -all [dict keys $::eco_cells] hold*]]
+
+# port registers about the mean clock arrival, timed on the routed clock
+# nets (flow/eco_ports.tcl, as in the clock round)
+# On trial E's routed database two rounds took the port registers beyond
+# 30 ps from 493 to 35 (103 fixes kept); the round stops early once a round
+# keeps no fix.
+source flow/clock_report.tcl
+set clocks_before [clock_figures core_clk]
+set port_rounds 4
+source flow/eco_ports.tcl
+set clocks_after [clock_figures core_clk]
+
+# slew at both corners
+# On trial E of the compact derivative, a placement buffer's 83-load net
+# read 326 ps at FF at its far pins once routed (limit 320), which no Vt
+# swap mends: its driver was SLVT already.
+repair_design -slew_margin 5 -cap_margin 5
+set slewed [report_corners "after slew repair"]
 
 # cells on long nets keep their size
 # A net that the round touches loses its wires and is routed again, and the
@@ -79,6 +99,10 @@ set extracted [report_corners "after routing, extracted"]
 
 set summary [open $reports/eco_size.txt w]
 puts $summary $before
+puts $summary $clocks_before
+puts $summary $port_summary
+puts $summary "estimated for the moved nets: $clocks_after"
+puts $summary $slewed
 puts $summary $sized
 puts $summary "$repaired, hold buffers added: $hold_added"
 puts $summary $routed

@@ -16,7 +16,7 @@ $(BUILD)/3_3_scan_stitch.odb: $(BUILD)/stamps/scan_stitch
 $(BUILD)/scan_chains.txt: $(BUILD)/3_3_scan_stitch.odb
 
 $(BUILD)/stamps/cts: $(BUILD)/3_3_scan_stitch.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_REPAIR_PERCENT))
+	$(call stamp,$< flow/cts.tcl flow/cts_branches.tcl flow/level.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_REPAIR_PERCENT) $(CTS_BRANCH_WINDOW))
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/stamps/cts
 	$(call STAGE,cts)
@@ -80,7 +80,7 @@ $(BUILD)/5_5_eco_vt.odb: $(BUILD)/stamps/eco_vt
 # again, and none longer than LONG_NET_UM (half perimeter, um)
 export LONG_NET_UM ?= 30
 $(BUILD)/stamps/eco_size: $(BUILD)/5_5_eco_vt.odb $(BUILD)/5_2_detail_route.spef FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco_size.tcl flow/eco_common.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_TARGET) $(HOLD_TARGET) $(LONG_NET_UM))
+	$(call stamp,$(filter-out FORCE,$^) flow/eco_size.tcl flow/eco_ports.tcl flow/eco_common.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_TARGET) $(HOLD_TARGET) $(LONG_NET_UM))
 
 $(BUILD)/5_6_eco_size.odb: $(BUILD)/stamps/eco_size
 	$(call STAGE,eco_size)

@@ -23,3 +23,6 @@ export FP_PLACE_DENSITY := 0.60
 # utilization that a placed or later database may show (percent)
 export FP_UTIL_MIN := 56
 export FP_UTIL_MAX := 70
+# clock branches about the mean arrival after the tree (ps at SS; empty: the
+# tree builder's balance stands)
+export CTS_BRANCH_WINDOW :=
