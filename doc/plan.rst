@@ -681,9 +681,11 @@ Routing and repair
 The global route stage reroutes the nets that its repairs change
 incrementally. On the derivative, the last incremental pass after the hold
 buffers can end with a few gcell edges over capacity (3 on trial E), where
-the route of every net had none; the stage accepts at most 20 such edges
-and fails beyond that. The released layout's incremental passes end without
-overflow.
+the route of every net had none. The stage accepts at most 20 such edges
+and fails beyond that. The bound is set for isolated edges a track or two
+over capacity, of the kind that detailed routing absorbed on the fifth
+build and on trial E, and it is not derived from a capacity figure. The
+released layout's incremental passes end without overflow.
 
 Clock tree
 ~~~~~~~~~~
@@ -693,37 +695,59 @@ tree coarsely, and the denser derivative leaves its port registers further
 from the mean arrival than the released layout does: after trial E's tree
 the branch means at SS ran from -32.8 to +57.4 ps of the mean, and its
 routed database had 493 port registers more than 30 ps from it (the fill
-registers of the fabric link down to -70 ps). Two steps on the derivative's
-level alone, in the tree stage (``CTS_BRANCH_WINDOW`` = 12, flow/levels):
+registers of the fabric link down to -70 ps). The mean is the port budgets'
+own, the mean clock arrival over every register at SS. The derivative's
+level adds two steps to the tree stage (``CTS_BRANCH_WINDOW`` = 12):
 
-- Each branch that holds port registers, the registers below one clock
-  gate or the ungated ones, moves as a whole to within 12 ps of the mean at
-  SS: delay buffers go in front of an early gate, and a late branch loses a
-  buffer that the step added or one of the tree builder's single-load delay
-  buffers above it. Port registers below a gate are then left to their
-  branch, not split to their trunk's depth. Branches without port
-  registers stay as the tree builder left them: moving every branch took
-  the first global route from -83.7 to -114.6 ps, on clock gate enables
-  launched from the delayed branches.
 - Registers that the tree builder hung on a trunk get a leaf buffer of their
-  own, and tree buffers left without a load go.
+  own, a copy of the trunk's other loads, so that they sit at their
+  neighbours' depth and see a leaf's clock slew. This comes first.
+- Each branch that holds port registers, the registers below one clock
+  gate or the ungated ones, moves as a whole to within 12 ps of the mean:
+  delay buffers (BUFx12f, taken as 18 ps each at SS) go in front of an early
+  gate, and a late branch loses a buffer that the step added or one of the
+  tree builder's single-load delay buffers above it. The mean moves with
+  the branches, so it is measured again after each of at most four rounds,
+  and the step stops when no branch moves. The window exceeds half a buffer
+  (9 ps), so that one buffer never takes a branch from one side of it to
+  the other. Port registers below a gate are then left to their branch,
+  not split to their trunk's depth.
+
+Branches without port registers stay as the tree builder left them: moving
+every branch took the first global route from -83.7 to -114.6 ps, on clock
+gate enables launched from the delayed branches. The banks hang on the
+ungated register tree, so only a late ungated branch moves them, by one
+buffer a round. The tree stage's setup and hold repair at both corners
+follows, as released, and tree buffers left without a load are removed.
+On trial E's placement the step moved 15 buffers in, left four port
+branches outside the window, and ended at -29.3 ps and 1.9 ns of TNS at SS,
+against -30.5 ps and 1.7 ns without it, with the port registers from -35.7
+to +28.5 ps of the mean instead of -64.9 to +39.2 ps.
 
 The final database comes from the sizing round after the threshold-voltage
-swaps (``ROUTED_REPAIR`` = size), which first moves port registers in the
-routed tree (the clock round's fixes, up to four rounds), then repairs slew
-at both corners, sizes for setup and repairs hold, and routes again only the
-nets that it changed. On trial E's routed database the port fixes took the
-registers beyond 30 ps from 493 to 35, the worst from 70.0 to 38.1 ps, as
-estimated for the moved nets.
+swaps (``ROUTED_REPAIR`` = size). On the routed parasitics, it first moves
+port registers in the routed tree with the clock round's fixes, up to four
+rounds, each fix kept only if it lowers the count beyond 30 ps and keeps
+every bank within 20 ps after the mean. It then repairs slew and
+capacitance at both corners on signal nets, sizes cells for setup at SS and
+repairs hold at both corners, and routes again only the nets that it
+changed, with one extraction at the end. The moved clock nets are timed on
+a placement estimate until then. On trial E's routed database the port
+fixes took the registers beyond 30 ps from 493 to 35 and the worst from
+70.0 to 38.1 ps, as estimated. Clock-pin slew (60 ps at TT), port skew and
+the hold-buffer share (10% of the cell area at most) are then judged on the
+final database by sign-off and the own checks.
 
 Scan is as released: 16 chains stitched by location. The split into chains
 gives lengths that differ by at most one, and each synchronizer's first
-stage then moves beside its second stage, which on the derivative left
-lengths of 860 to 862.
+stage then moves beside its second stage, so that no chain ends on it. On
+the derivative that left lengths of 860 to 862, against the plan's rule of
+one. The base, with 13,774 flip-flops, ends at 860 and 861.
 
 Each floorplan is judged at global placement and at global route, against
-the released layout's figures at the same stages: no overflow at the end of
-the global route stage, setup at SS after the tree no worse than the
+the released layout's figures at the same stages: at most the 20 gcell edges
+over capacity that the global route stage accepts at its end, and none on
+the route of every net, setup at SS after the tree no worse than the
 released -25.9 ps and 0.5 ns of TNS by more than a few picoseconds, and
 hold buffers within the released 536 um2 after the tree. IR drop, the port
 budgets and the early sign-off run on the placed database follow once a

@@ -1,6 +1,7 @@
-# Sizing round on the routed database, after the threshold-voltage stage:
-# port registers about the mean clock arrival, slew, then setup by sizing
-# and hold. ROUTED_REPAIR = size takes the final database from here.
+# Sizing round on the routed database, after the threshold-voltage stage or,
+# with ROUTED_REPAIR = size, after the port registers' clock round on it:
+# slew, then setup by sizing, then hold. ROUTED_REPAIR = size takes the
+# final database from here.
 #
 # The allocator loop keeps failing paths whose cells are all SLVT already,
 # so only larger cells gain more. Sizing and pin swaps change no net's
@@ -8,26 +9,15 @@
 # legalised alone and their nets routed again. Hold is then repaired to a
 # margin at both corners, which adds buffers on the few endpoints below it.
 source flow/eco_common.tcl
-read_routed 5_5_eco_vt.odb 5_2_detail_route.spef
+read_routed $::env(ECO_SIZE_INPUT).odb $::env(ECO_SIZE_SPEF).spef
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 set setup_target $::env(SETUP_TARGET)
 set hold_target $::env(HOLD_TARGET)
 
-set before [report_corners "after the threshold-voltage stage"]
+set before [report_corners "on $::env(ECO_SIZE_INPUT)"]
 eco_snapshot
 set hold_before [llength [lsearch -all [dict keys $::eco_cells] hold*]]
-
-# port registers about the mean clock arrival, timed on the routed clock
-# nets (flow/eco_ports.tcl, as in the clock round)
-# On trial E's routed database two rounds took the port registers beyond
-# 30 ps from 493 to 35 (103 fixes kept); the round stops early once a round
-# keeps no fix.
-source flow/clock_report.tcl
-set clocks_before [clock_figures core_clk]
-set port_rounds 4
-source flow/eco_ports.tcl
-set clocks_after [clock_figures core_clk]
 
 # slew at both corners
 # On trial E of the compact derivative, a placement buffer's 83-load net
@@ -99,9 +89,6 @@ set extracted [report_corners "after routing, extracted"]
 
 set summary [open $reports/eco_size.txt w]
 puts $summary $before
-puts $summary $clocks_before
-puts $summary $port_summary
-puts $summary "estimated for the moved nets: $clocks_after"
 puts $summary $slewed
 puts $summary $sized
 puts $summary "$repaired, hold buffers added: $hold_added"

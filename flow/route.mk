@@ -36,6 +36,19 @@ $(BUILD)/stamps/detail_route: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/detail_route
 	$(call STAGE,detail_route)
 
+# The final stage's input. ROUTED_REPAIR = vt (the default) takes it straight
+# from the threshold-voltage swaps, whose wires are the router's own; size
+# from the sizing round, which follows the port registers' clock round on
+# the swaps' database and routes its changed nets again (the sizing round
+# alone read 0.7 to 30.8 ps worse than the swaps' database once extracted on
+# the eighth build); 1 from the two repair rounds that move cells and route
+# again (port registers, then setup and hold), whose routing has not
+# converged on a routed build; 0 straight from detailed routing.
+export ROUTED_REPAIR ?= vt
+export ECO_CLOCK_INPUT := $(if $(filter size,$(ROUTED_REPAIR)),5_5_eco_vt,5_2_detail_route)
+export ECO_SIZE_INPUT := $(if $(filter size,$(ROUTED_REPAIR)),5_3_eco_clock,5_5_eco_vt)
+export ECO_SIZE_SPEF := $(if $(filter size,$(ROUTED_REPAIR)),5_3_eco_clock,5_2_detail_route)
+
 # repair rounds on the routed database, each on parasitics extracted from it:
 # port registers about the mean clock arrival, then setup and hold
 $(BUILD)/stamps/extract_route: $(BUILD)/5_2_detail_route.odb FORCE
@@ -45,8 +58,8 @@ $(BUILD)/5_2_detail_route.spef: export EXTRACT_STAGE = 5_2_detail_route
 $(BUILD)/5_2_detail_route.spef: $(BUILD)/stamps/extract_route
 	$(call STAGE,extract)
 
-$(BUILD)/stamps/eco_clock: $(BUILD)/5_2_detail_route.odb $(BUILD)/5_2_detail_route.spef FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco_clock.tcl flow/eco_ports.tcl flow/eco_common.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),)
+$(BUILD)/stamps/eco_clock: $(BUILD)/$(ECO_CLOCK_INPUT).odb $(BUILD)/5_2_detail_route.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/eco_clock.tcl flow/eco_ports.tcl flow/eco_common.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),$(ECO_CLOCK_INPUT))
 
 $(BUILD)/5_3_eco_clock.odb: $(BUILD)/stamps/eco_clock
 	$(call STAGE,eco_clock)
@@ -79,20 +92,12 @@ $(BUILD)/5_5_eco_vt.odb: $(BUILD)/stamps/eco_vt
 # sizing and hold round after the swaps; only its changed nets are routed
 # again, and none longer than LONG_NET_UM (half perimeter, um)
 export LONG_NET_UM ?= 30
-$(BUILD)/stamps/eco_size: $(BUILD)/5_5_eco_vt.odb $(BUILD)/5_2_detail_route.spef FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco_size.tcl flow/eco_ports.tcl flow/eco_common.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_TARGET) $(HOLD_TARGET) $(LONG_NET_UM))
+$(BUILD)/stamps/eco_size: $(BUILD)/$(ECO_SIZE_INPUT).odb $(BUILD)/$(ECO_SIZE_SPEF).spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/eco_size.tcl flow/eco_common.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_TARGET) $(HOLD_TARGET) $(LONG_NET_UM) $(ECO_SIZE_INPUT))
 
 $(BUILD)/5_6_eco_size.odb: $(BUILD)/stamps/eco_size
 	$(call STAGE,eco_size)
 
-# The final stage's input. ROUTED_REPAIR = vt (the default) takes it straight
-# from the threshold-voltage swaps, whose wires are the router's own; size
-# from the sizing round after them, which routes its changed nets again and
-# read 0.7 to 30.8 ps worse than the swaps' database once extracted on the
-# eighth build; 1 from the two repair rounds that move cells and route again
-# (port registers, then setup and hold), whose routing has not converged on
-# a routed build; 0 straight from detailed routing.
-export ROUTED_REPAIR ?= vt
 export FINAL_INPUT := $(if $(filter 0,$(ROUTED_REPAIR)),5_2_detail_route,$(if $(filter vt,$(ROUTED_REPAIR)),5_5_eco_vt,$(if $(filter size,$(ROUTED_REPAIR)),5_6_eco_size,5_4_eco)))
 
 $(BUILD)/stamps/final: $(BUILD)/$(FINAL_INPUT).odb FORCE

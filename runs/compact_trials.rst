@@ -329,6 +329,87 @@ trial's. Its figures were written to the trial folder's runs/signoff.csv by
   861, three of 862), so they differ by two where the plan asks for one.
   The scan shift simulation passes on all sixteen.
 
+Clock tree trials on trial E's placement
+----------------------------------------
+
+The tree stage was run again on trial E's scan-stitched database
+(``3_3_scan_stitch.odb``, the settings of ff014df otherwise) with the branch
+step of ``flow/cts_branches.tcl`` in four versions, each at 8 threads in its
+own folder, ``openroad -exit -no_init -threads 8 flow/cts.tcl`` with
+``CTS_BRANCH_WINDOW=12``. Trial E's own tree ran at 4 threads. Port
+registers beyond 30 ps were counted at SS on the stage's database with the
+placement estimate (a helper of the session, not committed); WNS and TNS
+are at SS at the end of the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 12 12 14 10
+
+   * - Tree
+     - Branch means at SS after the step (ps)
+     - Spread at SS (ps)
+     - WNS, TNS (ps)
+     - Hold buffers (um2)
+     - Port registers from the mean at SS (ps)
+     - Beyond 30 ps
+   * - E, the tree builder's balance
+     - -32.8 to +57.4
+     - 157.5
+     - -30.5, -1,711
+     - 392.1
+     - -64.9 to +39.2
+     - 173
+   * - cts1: every branch; late gates climb a level
+     - -35.6 to +58.6
+     - 154.7
+     - -29.3, -1,971
+     - 339.6
+     - -45.9 to +28.1
+     - 172
+   * - cts2: every branch; early gates only
+     - -12.3 to +45.7
+     - 156.0
+     - -29.3, -1,955
+     - 368.0
+     - -74.2 to +21.1
+     - 54
+   * - cts5: port branches only; gated port registers left to their branch
+     - port branches within 12 but 4
+     - 95.1
+     - -29.3, -1,930
+     - 398.1
+     - -35.7 to +28.5
+     - 65
+
+cts1's climbing moved 279 gate clock pins up a level, and the latest branch
+mean went from +57.4 to +58.6 ps, so the climb was dropped. In cts2 the
+tree stage's own port step then split seven late fill registers to their
+trunk's depth, and they came out 74 ps early; cts5 leaves registers below
+a gate to their branch. cts2 was taken to global route (6 threads): its
+first route read -114.6 ps and 25.9 ns of TNS at SS, against trial E's
+-83.7 ps and 20.2 ns, and repair stalled at -37.6 ps on
+``allocator.fl_gate.icg/ENA``, an enable launched from a delayed branch.
+The route was stopped, and the step now moves only branches that hold port
+registers. A fourth version (cts4, every branch, late branches losing a
+tree builder's delay buffer) was stopped after the tree, at -153.5 ps
+before repair, when cts2's route had shown the cost of moving every
+branch. cts5 ran the step as committed in f11cdcc, but for its log, which
+then listed the earliest and latest of all branches rather than of those
+with port registers.
+
+.. code-block:: text
+
+   registers on trunk nets: 9 behind 9 leaf buffers of their own
+   clock branches: 178 branches, means -32.8 to +57.4 ps of the mean at SS before, 178 branches, means -31.1 to +52.6 ps of the mean at SS after; delayed 15, undelayed 0, bypassed 0, port branches outside 4; registers on trunk nets: 9 behind 9 leaf buffers
+   port registers moved: 0 late to the depth of their trunk behind 0 copies of its driver, 0 early behind 0 buffers, 298 outside the window on gated leaves
+   after placement, WC setup WNS -29.3 TNS -1930, WC hold WNS 26.6 TNS 0, BC setup WNS 160.4 TNS 0, BC hold WNS 9.7 TNS 0
+   core_clk WC: 13778 registers, insertion 360.5 to 455.6 ps, mean 396.2, spread 95.1 ps; 2997 port registers -35.7 to +28.5 ps of the mean, -29.4 to +34.8 ps of their own mean; 16 macros -28.3 to -6.5 ps of the mean
+
+The released level leaves ``CTS_BRANCH_WINDOW`` empty, and the step does not
+run there. The tree stage's script changed for the base all the same (it
+reads the level setting and passes gated registers by on a branch level), so
+it was run again on v1.2's input: see the README.
+
 Settings taken
 --------------
 

@@ -78,10 +78,18 @@ capacity. Each of the three changed stages was run again on v1.2's input
 byte equal to v1.2's: the floorplan stage at 102fbf4 and c8df22b
 (2_1_floorplan.odb sha256 228dcdc3...), the global placement stage at
 102fbf4 (3_1_global_place.odb 4a7a17ec...) and the global route stage at
-ff014df and 5424239 (5_1_global_route.odb 05bd7ad3...). No later base stage's input
-changed, so the base and the ECO build as in v1.2. The other changes
-(`flow/route.mk`'s utilization fault, the own checks, `tests/`,
-`tb/checks.sh`, `signoff/`, `runs/`, documents) are read by no stage.
+ff014df and 5424239 (5_1_global_route.odb 05bd7ad3...). The clock tree
+stage's script, `flow/cts.tcl`, now reads the level setting
+`CTS_BRANCH_WINDOW`, which `flow/levels/fpa.mk` leaves empty, so that the
+branch step (`flow/cts_branches.tcl`) and its rule for gated port registers
+run on the derivative alone. That stage too was run again on v1.2's input
+at f11cdcc (12 threads) and wrote a 4_1_cts.odb equal to v1.2's
+(f7bd7ba1...). No later base stage's input changed, so the base and the ECO
+build as in v1.2. The other changes (`flow/route.mk`'s stamps and
+utilization fault, `flow/eco_size.tcl` and `flow/eco_ports.tcl`, which only
+the derivative's final input reads, the own checks, `tests/`,
+`tb/checks.sh`, `signoff/`, `runs/`, documents) are read by no base or ECO
+stage.
 
 ## Targets and results
 
