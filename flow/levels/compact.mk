@@ -20,11 +20,10 @@ export FP_PIN_BAND := 1
 export FP_PLACE_DENSITY := 0.64
 export FP_UTIL_MIN := 64
 export FP_UTIL_MAX := 78
-# the tree builder left branch means from -37 to +41 ps of the mean at SS on
-# trial E: each branch moves to within 12 ps of it (flow/cts_branches.tcl)
-export CTS_BRANCH_WINDOW := 12
-# The final database comes from the sizing round after the Vt swaps
-# (flow/eco_size.tcl): on trial E the Vt swaps alone left setup at -9.8 ps,
-# port registers up to 70 ps early and a slew of 326 ps at FF, which only
-# moving port registers in the routed tree, buffering and sizing mend.
-export ROUTED_REPAIR := size
+# Clock branches stay as the tree builder leaves them (CTS_BRANCH_WINDOW
+# empty) and the final database comes from the threshold-voltage swaps
+# (ROUTED_REPAIR unset, so vt). The branch step at 12 ps and the routed port
+# round with the sizing round after it (ROUTED_REPAIR = size) were both
+# worse at SS on the clean run at 08b9460 and on trial E's database: see the
+# run record "Compact derivative: floorplan trials".
+export CTS_BRANCH_WINDOW :=
