@@ -339,3 +339,76 @@ again, and the column names the run record that holds their result.
        bank-write check (``tb/checks.sh compact``)
      - Passes (CI dry run at c8df22b): bench on the derivative's RTL; 2,114 bank writes on the
        workload, equal to the ECO revision's.
+   * - Later, in the review of the derivative's clock tree and routed repair. The derivative's
+       scan chains run 860 to 862 flip-flops, against the rule of one, and 14 chains of 861 and
+       2 of 862 would fit 13,778 flip-flops.
+     - serious
+     - After the synchronizer moves, one flop passes from chain to chain at their joins, from the
+       longest toward the shortest, until the lengths lie within one; the stitch stops if a pass
+       would end a chain on a first stage.
+     - Scan shift simulation through every chain, the floorplan and scan targets check
+     - Stitch stage on trial E's placement: 14 chains of 861 and 2 of 862, scan shift passes
+       (16 chains, 13,778 flip-flops, 4,096 bits). The base's stitch on v1.2's input wrote v1.2's
+       database and chain list.
+   * - Later, in the same review. After the routed port fixes on trial E, 35 port registers were
+       still more than 30 ps from the mean, on estimated parasitics.
+     - serious
+     - The tree stage moves the branches that hold port registers before routing, so that fewer
+       remain for the routed fixes, which now run up to four rounds.
+     - The own clock check on the final database with its own extraction, and sign-off's port
+       skew
+     - Open. The tree step gave -35.7 to +28.5 ps after the tree, but cost setup through the input
+       hold budgets (-85.2 ps at global route on the clean run at 08b9460). The routed round
+       left 34 beyond 30 ps, estimated, and -144.0 ps of setup once extracted. Both are off on
+       the derivative's level.
+   * - Later, in the same review. The global route stage accepts 20 edges over capacity at its
+       end while the pass levels asked for none, and the 20 is not derived.
+     - serious
+     - The pass levels now name the stage's bound, and the plan says that the bound is set, not
+       derived, for isolated edges that detailed routing absorbs.
+     - Global route stage report, detailed routing's violation count
+     - Trial E: 3 edges at the end of the stage, detailed routing clean. Clean run at 08b9460: 1 edge,
+       detailed routing clean.
+   * - Later, in the same review. Neither the branch step nor the routed fixes bounded the bank
+       clocks, whose arrival sets the bank read paths and their input hold.
+     - serious
+     - The banks hang on the ungated register tree, which the branch step moves only when that
+       branch is late. The routed fixes undo any fix that clocks a bank more than 20 ps after the
+       mean.
+     - Tree stage's clock figures (banks against the mean), setup and hold at the macro pins in
+       sign-off
+     - Tree step on trial E's placement: banks -28.3 to -6.5 ps of the mean at SS, no ungated move.
+       Routed round: latest bank +4.5 ps after the mean. No sign-off was run on either.
+   * - Later, in the same review. Setup with only the port branches moved was not compared with
+       the pass level after the tree, and the clock gates' enables were not named.
+     - minor
+     - The plan gives the step's figures after the tree against trial E's.
+     - Tree stage on trial E's placement; sign-off's setup at SS, which includes the clock gating
+       checks
+     - After the tree -29.3 ps and 1.9 ns (trial E -30.5 ps and 1.7 ns); at global route -85.2 ps
+       against -32.3 ps, on fabric input paths.
+   * - Later, in the same review. Hold on paths into a delayed branch and out of a shortened one
+       was not said to be repaired at FF.
+     - minor
+     - The tree stage's hold repair and the sizing round's hold repair run at both corners.
+     - Sign-off's hold at SS, TT and FF, the own hold-buffer check
+     - Clean run at 08b9460: hold at FF -22.2 ps after the threshold-voltage stage. Trial E (step
+       off): +0.9 ps at FF in sign-off, hold buffers 3.77% of the cell area.
+   * - Later, in the same review. The 12 ps window, the mean that it counts from and the step's
+       end were not given.
+     - minor
+     - The plan defines the mean as the port budgets' own, derives the window from half a
+       buffer, and states the rounds.
+     - Tree stage log
+     - Stated in the plan. The step stopped after two to four rounds with four port branches outside
+       12 ps.
+   * - Later, in the same review. The order of the trunk leaf buffers, the delay cell, the clock
+       slew limit and the extraction between the port fixes and sizing were not stated.
+     - minor
+     - The plan states the order (leaf buffers first), the cell (BUFx12f), the slew limit (60 ps
+       at TT, judged by sign-off) and that the moved clock nets are timed on a placement estimate
+       until the round's one extraction.
+     - Sign-off's clock-pin slew on the final database
+     - The trunk leaf buffers moved 9 registers on trial E's placement; their clock-pin slew was not
+       signed off, since the clean run stopped and the step is off. Trial E's 133 ps at TT
+       stays open.

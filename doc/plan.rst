@@ -696,8 +696,9 @@ from the mean arrival than the released layout does: after trial E's tree
 the branch means at SS ran from -32.8 to +57.4 ps of the mean, and its
 routed database had 493 port registers more than 30 ps from it (the fill
 registers of the fabric link down to -70 ps). The mean is the port budgets'
-own, the mean clock arrival over every register at SS. The derivative's
-level adds two steps to the tree stage (``CTS_BRANCH_WINDOW`` = 12):
+own, the mean clock arrival over every register at SS. Two steps were
+written for the tree stage, as a level setting (``CTS_BRANCH_WINDOW``), and
+both levels now leave them off:
 
 - Registers that the tree builder hung on a trunk get a leaf buffer of their
   own, a copy of the trunk's other loads, so that they sit at their
@@ -724,8 +725,17 @@ branches outside the window, and ended at -29.3 ps and 1.9 ns of TNS at SS,
 against -30.5 ps and 1.7 ns without it, with the port registers from -35.7
 to +28.5 ps of the mean instead of -64.9 to +39.2 ps.
 
-The final database comes from the sizing round after the threshold-voltage
-swaps (``ROUTED_REPAIR`` = size). On the routed parasitics, it first moves
+On the clean run at 08b9460 the step cost setup through the port budgets
+themselves. The fabric inputs' hold budget is 0 ps after the reference
+register, so the fill gate, two buffers later, took six hold buffers on
+each such input, and the global route stage ended at -85.2 ps at SS
+against trial E's -32.3 ps. Moving a port branch toward the mean must
+therefore come with the input and output budgets of its ports, and the
+derivative's level leaves the step off until it does.
+
+A routed port round was tried as well (``ROUTED_REPAIR`` = size), ahead of
+the sizing round after the threshold-voltage swaps. On the routed
+parasitics, it moves
 port registers in the routed tree with the clock round's fixes, up to four
 rounds, each fix kept only if it lowers the count beyond 30 ps and keeps
 every bank within 20 ps after the mean. It then repairs slew and
@@ -733,16 +743,23 @@ capacitance at both corners on signal nets, sizes cells for setup at SS and
 repairs hold at both corners, and routes again only the nets that it
 changed, with one extraction at the end. The moved clock nets are timed on
 a placement estimate until then. On trial E's routed database the port
-fixes took the registers beyond 30 ps from 493 to 35 and the worst from
-70.0 to 38.1 ps, as estimated. Clock-pin slew (60 ps at TT), port skew and
-the hold-buffer share (10% of the cell area at most) are then judged on the
-final database by sign-off and the own checks.
+fixes took the registers beyond 30 ps from 493 to 34 and the worst from
+70.0 to 33.0 ps, as estimated, but the extracted result read -144.0 ps of
+setup at SS and -113.4 ps of hold at FF, since each fix was judged on the
+port offsets alone and moved whole branches. The derivative's final
+database therefore comes from the threshold-voltage swaps, as the
+released revisions' does, and its port registers, clock-pin slew and slew
+at FF stay open (README).
 
 Scan is as released: 16 chains stitched by location. The split into chains
 gives lengths that differ by at most one, and each synchronizer's first
 stage then moves beside its second stage, so that no chain ends on it. On
-the derivative that left lengths of 860 to 862, against the plan's rule of
-one. The base, with 13,774 flip-flops, ends at 860 and 861.
+the derivative that left lengths of 860 to 862 (trial E). Where the moves
+leave two chains more than one apart, one flop now passes from chain to
+chain at their joins, from the longest toward the shortest, never leaving a
+first stage at a chain's end. On trial E's placement that gives 14 chains
+of 861 and 2 of 862. The base's chains (860 and 861) need no pass and stay
+as they were.
 
 Each floorplan is judged at global placement and at global route, against
 the released layout's figures at the same stages: at most the 20 gcell edges

@@ -137,6 +137,39 @@ foreach inst $flops {
   }
 }
 
+# lengths within one again
+# Moving the first stages can leave a chain two longer than another. One
+# flop then passes from chain to chain at their joins, from the longest
+# toward the shortest, and never so that a chain ends on a first stage.
+proc first_stage {inst} {
+  return [string match *sync1_q* [$inst getName]]
+}
+while {1} {
+  set lengths [lmap order $chains {llength $order}]
+  set longest [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+  set shortest [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+  if {[lindex $lengths $longest] - [lindex $lengths $shortest] <= 1} break
+  set step [expr {$shortest > $longest ? 1 : -1}]
+  for {set chain $longest} {$chain != $shortest} {incr chain $step} {
+    set from [lindex $chains $chain]
+    set to [lindex $chains [expr {$chain + $step}]]
+    if {$step == 1} {
+      set flop [lindex $from end]
+      set from [lrange $from 0 end-1]
+      set to [linsert $to 0 $flop]
+    } else {
+      set flop [lindex $from 0]
+      set from [lrange $from 1 end]
+      lappend to $flop
+    }
+    if {[first_stage [lindex $from end]] || [first_stage [lindex $to end]]} {
+      error "scan chains [expr {min($chain, $chain + $step)}] and [expr {max($chain, $chain + $step)}] cannot pass [$flop getName] without ending on a synchronizer's first stage"
+    }
+    lset chains $chain $from
+    lset chains [expr {$chain + $step}] $to
+  }
+}
+
 # clock-net changes and wire along the chains
 set changes 0
 set chain_wire 0.0

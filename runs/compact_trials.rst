@@ -410,13 +410,103 @@ run there. The tree stage's script changed for the base all the same (it
 reads the level setting and passes gated registers by on a branch level), so
 it was run again on v1.2's input: see the README.
 
+Port registers in the routed tree
+---------------------------------
+
+The sizing round was first given the clock round's port fixes ahead of its
+slew repair, in one session, and run on trial E's threshold-voltage
+database (``flow/eco_size.tcl`` of f11cdcc, 6 threads). The port fixes
+worked, but the slew repair that followed stopped the session after 56
+minutes:
+
+.. code-block:: text
+
+   port registers (beyond 30 ps, worst ps, beyond 22 ps): 493 70.0 1364 before, 35 38.1 463 after; 103 fixes kept, 86 undone; latest bank +4.5 ps after the mean
+     left fabric_link.fill_data[191]$_DFF_P_/CLK -38.1/-24.0, fix {delay eco_clock_73}, on eco_clock_73 driven by eco_clock_buffer_73/Y
+     left intake.head_fields_q[30]$_DFF_P_/CLK +32.1/+25.1, fix {split clknet_4_1__leaf_clk_regs}, on clknet_4_1__leaf_clk_regs driven by clkbuf_4_1__f_clk_regs/Y
+   [ERROR EST-0104] inconsistent parasitics state
+
+The figures after the fixes are estimates on the moved nets. The port
+fixes were then moved to the clock round's own stage on the
+threshold-voltage database, which routes the moved nets, with the sizing
+round reading that stage's extracted result in a session of its own
+(08b9460). That chain was run on trial E's database as well (3 threads,
+in its own folder). The clock round kept 104 fixes, routed 190 nets again
+without a router violation and took 6,782 s and 24.4 GB. Once extracted,
+its database had lost setup and hold everywhere:
+
+.. code-block:: text
+
+   port registers (beyond 30 ps, worst ps, beyond 22 ps): 493 70.0 1364 before, 34 33.0 463 after; 104 fixes kept, 166 undone; latest bank +4.5 ps after the mean
+   82 cells added, resized or moved, 190 nets routed again; router violations: 0, antenna violations: 0
+   on 5_3_eco_clock, WC setup WNS -144.0 TNS -82353, WC hold WNS -77.3 TNS -1293, BC setup WNS 157.5 TNS 0, BC hold WNS -113.4 TNS -7655
+   after sizing, WC setup WNS -133.3 TNS -15569, WC hold WNS -77.2 TNS -1379, BC setup WNS 151.1 TNS 0, BC hold WNS -113.4 TNS -7717
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin '_116660_/Y'.
+
+The clock round judges a fix by the port registers' offsets alone, and a
+fix on a gate or a trunk moves every register below it, so the kept fixes
+shifted whole branches against the data paths that leave and enter them.
+The sizing round's hold repair then stopped on RSZ-3009. A routed port
+round needs a setup and hold guard on each fix, which it does not have.
+
+Clean run at 08b9460
+--------------------
+
+``SIGNOFF_ARGS=--record make signoff-compact THREADS=14`` ran from an empty
+build folder in a clone of 08b9460 (the branch step at 12 ps, the final
+database from the sizing round after the routed port round). A first such
+run at f11cdcc had been stopped in its global route stage when the sizing
+round's EST-0104 showed. Synthesis, placement and the tree repeated trial E
+and cts5 to the picosecond: the tree stage's figures equal cts5's above.
+The global route stage then ended 53 ps behind trial E's:
+
+.. code-block:: text
+
+   after global route, WC setup WNS -139.1 TNS -27277, WC hold WNS -2.6 TNS -3, BC setup WNS 141.4 TNS 0, BC hold WNS -24.2 TNS -1543
+   after global route, WC setup WNS -85.2 TNS -789, WC hold WNS 25.2 TNS 0, BC setup WNS 139.5 TNS 0, BC hold WNS 6.8 TNS 0
+   overflow: 1 at the end of the route, antenna violations: 0, hold buffers added: 1305
+   fabric_link.fill_data[149]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1231.50 1316.67  -85.17 (VIOLATED)
+   allocator.fl_changed[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1220.32 1252.88  -32.56 (VIOLATED)
+
+The worst paths now start at the fabric inputs. Their hold budget is 0 ps
+after the reference register, and the step had moved the fill gate two
+buffers later, so hold repair put six buffers between ``fab_in_data[149]``
+and its register, which setup at SS then lacked. Detailed routing ended
+clean after 3,256 s, and the threshold-voltage stage left -26.5 ps:
+
+.. code-block:: text
+
+   after detailed route, WC setup WNS -82.8 TNS -2439, WC hold WNS -1.9 TNS -2, BC setup WNS 164.4 TNS 0, BC hold WNS -31.3 TNS -31
+   setup: 322 paths kept, 40 undone, 1266 cells to SLVT; hold guard at FF -31.3 ps
+   after the Vt swaps, WC setup WNS -26.5 TNS -31, WC hold WNS 11.6 TNS 0, BC setup WNS 164.4 TNS 0, BC hold WNS -22.2 TNS -22
+
+The run was stopped in the clock round 35 minutes in, once that round had
+shown on trial E's database what it does to timing (above). No sign-off,
+own check or view was run on it, and no figure of it was recorded. The
+derivative's level went back to trial E's tree and final input (b9ef4f0),
+which gave -9.8 ps at SS, the best routed figure so far.
+
+Scan chain lengths
+------------------
+
+The stitch stage now passes one flop from chain to chain at their joins
+when the synchronizer moves leave two chains more than one apart. Run on
+trial E's placement (4 threads) it gave 14 chains of 861 and 2 of 862, and
+``tests/scan/run.sh`` on that database ended in ``SCAN PASS: 16 chains,
+13778 flops, 4096 bits checked``. On v1.2's base input (12 threads) it
+wrote v1.2's database and chain list, since the base's chains (860 and
+861) need no pass. No routed database of the derivative has the new chains
+yet.
+
 Settings taken
 --------------
 
 ``flow/levels/compact.mk`` holds trial E's settings: channels and strips of
 12 um and 10 um, the channels at half density, global placement at 0.64,
-quad and blender pins in the band, no ECO room. Trial E was taken on to
-detailed routing (below).
+quad and blender pins in the band, no ECO room, the tree builder's own
+balance and the final database from the threshold-voltage swaps. The
+branch step and the routed port round stay in the flow as settings
+(``CTS_BRANCH_WINDOW``, ``ROUTED_REPAIR`` = size), off on both levels.
 
 Not run or not checked
 ----------------------
@@ -432,3 +522,10 @@ the trials' figures will repeat exactly at the clean run's thread count. The rev
 edge strips applies to B and F only, whose 4 um strips passed the power
 grid and the placement check's ``check_power_grid``; the chosen floorplan
 keeps 10 um strips.
+
+The clock tree trials cts1, cts4 and cts5 were not routed in their own
+folders; cts5's tree was routed only as the clean run's. The clean run
+stopped before sign-off, so the derivative has no clean run, release run or
+release 1.3. The port registers' positions after the routed port round are
+estimates, and the round's result was judged only by the extracted timing
+above.

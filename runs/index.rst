@@ -577,6 +577,51 @@ the row says otherwise.
      -
      -
      -
+   * - Compact derivative, clock tree stage on trial E's placement with the branch step (cts1, cts2, cts5)
+     - working tree before f11cdcc (cts5 as f11cdcc), 8 threads
+     - clock tree; cts2 to global route, stopped
+     - -29.3 after the tree (E -30.5); cts2 -114.6 on its first global route (E -83.7)
+     - -1.930 (cts5) after the tree
+     - +26.6 (cts5)
+     -
+     -
+     - 12,448 (cts5)
+   * - Clock tree stage again on v1.2's input (twelfth build's database)
+     - f11cdcc, 12 threads
+     - clock tree; database byte for byte equal to v1.2's
+     - -25.9 (as v1.2)
+     - -0.496
+     - +16.8
+     -
+     -
+     -
+   * - CI script on a clean clone (``THREADS=4 tests/ci.sh``, empty HOME)
+     - f11cdcc
+     - 19 steps passed, 0 failed, 12 min
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Compact derivative, port round and sizing round after the Vt swaps on trial E's database
+     - 08b9460, 3 threads
+     - sizing round; stopped on RSZ-3009 in its hold repair
+     - -144.0 after the port round, extracted; -133.3 after sizing
+     - -82.353 after the port round
+     - -113.4 at FF
+     -
+     - 0 router markers
+     -
+   * - Compact derivative, ``make signoff-compact`` from an empty folder (a first one at f11cdcc stopped in global route)
+     - 08b9460, 14 threads
+     - stopped in the port round after the Vt swaps; no sign-off
+     - -85.2 at the end of global route; -82.8 after detailed routing; -26.5 after the Vt swaps
+     - -0.031 after the Vt swaps
+     - -22.2 at FF after the Vt swaps
+     - 1 gcell edge at the end of the global route stage
+     - 0 router markers
+     -
 
 The records:
 

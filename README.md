@@ -61,11 +61,17 @@ routed in its own folder: detailed routing ended with no violation, and the
 threshold-voltage stage left setup at SS 9.8 ps short (TNS 15 ps), hold +3.5
 ps at SS and +0.9 ps at FF, on the flow's own timing, and its sign-off ended in
 `SIGNOFF FAIL fpa_compact` (slack, clocks, electrical). runs/compact/final.png
-is that database's picture (written by the final stage, flow/final.tcl). The
-clean run from an empty folder, the release run and release 1.3 have not
-been made. The bench passes on the derivative's RTL, and its index-map bank
-writes on the workload equal the ECO revision's (2,114), in the CI dry runs
-at c8df22b and 852abd1.
+is that database's picture (written by the final stage, flow/final.tcl).
+Two remedies were then tried and are off on the level: a clock tree step
+that moves the branches holding port registers to the mean arrival, and a
+port round on the routed tree ahead of a sizing round. The first cost the
+fabric inputs their hold budget, and the clean run at 08b9460 ended its
+global route stage at -85.2 ps and its threshold-voltage stage at -26.5 ps;
+the second took trial E's database to -144.0 ps once extracted. That clean
+run was stopped before sign-off. No clean run to sign-off, release run or
+release 1.3 exists. The bench passes on the derivative's RTL, and its
+index-map bank writes on the workload equal the ECO revision's (2,114), in
+the CI dry runs at c8df22b, 852abd1, f11cdcc and b9ef4f0.
 
 Files changed since v1.2 (`git diff --stat e3ce6ec`) that a base or ECO
 stage reads: `flow/floorplan.tcl`, `flow/global_place.tcl` and the new
@@ -82,12 +88,16 @@ ff014df and 5424239 (5_1_global_route.odb 05bd7ad3...). The clock tree
 stage's script, `flow/cts.tcl`, now reads the level setting
 `CTS_BRANCH_WINDOW`, which `flow/levels/fpa.mk` leaves empty, so that the
 branch step (`flow/cts_branches.tcl`) and its rule for gated port registers
-run on the derivative alone. That stage too was run again on v1.2's input
-at f11cdcc (12 threads) and wrote a 4_1_cts.odb equal to v1.2's
-(f7bd7ba1...). No later base stage's input changed, so the base and the ECO
+run only on a level that sets it, which neither level now does. That stage
+too was run again on v1.2's input at f11cdcc (12 threads; the script is
+unchanged since) and wrote a 4_1_cts.odb equal to v1.2's
+(f7bd7ba1...). The scan stitch stage, whose script now passes flops between
+chains whose lengths differ by more than one, was run again on v1.2's input
+with the script of this change (12 threads) and wrote v1.2's
+3_3_scan_stitch.odb (f09dfbf6...) and chain list. No later base stage's input changed, so the base and the ECO
 build as in v1.2. The other changes (`flow/route.mk`'s stamps and
-utilization fault, `flow/eco_size.tcl` and `flow/eco_ports.tcl`, which only
-the derivative's final input reads, the own checks, `tests/`,
+utilization fault, `flow/eco_clock.tcl`, `flow/eco_size.tcl` and
+`flow/eco_ports.tcl`, which no level's final input reads, the own checks, `tests/`,
 `tb/checks.sh`, `signoff/`, `runs/`, documents) are read by no base or ECO
 stage.
 
@@ -162,12 +172,20 @@ Open:
   tree database; run record "Clock gates behind input ports").
 - The ECO's setup margin at SS is +5.2 ps and it uses 299 of its 300
   instances, so a further change would need room found first.
-- The compact derivative: trial E's routed database misses setup at SS by
-  9.8 ps on the flow's timing. The loop into the change flags loses 138 ps
-  to skew between the ungated register tree, which the tree builder delays
-  behind seven buffers, and the FL clock gate's branch, and one fabric fill
-  register sat 65 ps early of the mean after the tree. No clean run from an
-  empty folder, release run, views or release 1.3 exists yet.
+- The compact derivative is not signed off. Its best routed database, trial
+  E's (the level's settings since b9ef4f0), misses setup at SS by 9.8 ps on
+  the loop into the change flags, which loses about 140 ps to skew between
+  the ungated register tree (behind seven delay buffers) and the FL clock
+  gate's branch. Its port registers reach 70 ps from the mean (11 beyond
+  45.5 ps, 491 beyond 30 ps), a lane slot's gated clock has 133 ps of
+  clock-pin slew at TT on 27 pins, and seven pins read 326 ps of slew at
+  FF. Moving port branches in the tree must come with the ports' input and
+  output budgets, and a routed port fix needs a setup and hold guard (run
+  record "Compact derivative: floorplan trials"). Trial E's scan chains ran 860
+  to 862 flip-flops. The stitch now passes flops at the chain joins, which
+  gives 14 of 861 and 2 of 862 on its placement with the scan shift passing,
+  but no routed database has those chains yet. The clean run, the release
+  run and release 1.3 are not made.
 
 ## Use
 
