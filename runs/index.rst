@@ -622,6 +622,15 @@ the row says otherwise.
      - 1 gcell edge at the end of the global route stage
      - 0 router markers
      -
+   * - CI script on a clean clone (``THREADS=8 tests/ci.sh``, empty HOME)
+     - b9ef4f0
+     - 19 steps passed, 0 failed, 10 min
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records:
 
