@@ -9,19 +9,24 @@ module fpa_blend_ports (
   input  wire [239:0] out_tag,
   input  wire [15:0]  out_slot,
   input  wire [511:0] out_word,
-  output reg  [7:0]   blend_valid,
+  output wire [7:0]   blend_valid,
   output wire [511:0] blend_data,
   output wire [239:0] blend_tag,
   output reg  [127:0] keep
 );
 
+  reg [7:0] valid_q;
+
   always @(posedge clk) begin
     if (reset) begin
-      blend_valid <= 8'd0;
+      valid_q <= 8'd0;
     end else begin
-      blend_valid <= out_beat;
+      valid_q <= out_beat;
     end
   end
+
+  // low from the first cycle of reset, since a register would fall one edge later
+  assign blend_valid = valid_q & {8{~reset}};
 
   genvar g;
   generate

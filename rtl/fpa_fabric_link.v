@@ -3,12 +3,12 @@ module fpa_fabric_link (
   input  wire         reset,
   input  wire         scan_en,
 
-  output reg          fab_out_valid,
+  output wire         fab_out_valid,
   output reg  [255:0] fab_out_data,
   input  wire         fab_out_credit,
   input  wire         fab_in_valid,
   input  wire [255:0] fab_in_data,
-  output reg          fab_in_credit,
+  output wire         fab_in_credit,
 
   input  wire         header_send,
   input  wire [28:0]  header,
@@ -27,17 +27,18 @@ module fpa_fabric_link (
 
   // input registers
   reg credit_return;
+  reg in_credit_q;
   wire fill_clk;
 
   always @(posedge clk) begin
     if (reset) begin
       credit_return <= 1'b0;
       fill_valid <= 1'b0;
-      fab_in_credit <= 1'b0;
+      in_credit_q <= 1'b0;
     end else begin
       credit_return <= fab_out_credit;
       fill_valid <= fab_in_valid;
-      fab_in_credit <= fill_take;
+      in_credit_q <= fill_take;
     end
   end
 
@@ -113,13 +114,19 @@ module fpa_fabric_link (
     .gated_clk(out_clk)
   );
 
+  reg out_valid_q;
+
   always @(posedge clk) begin
     if (reset) begin
-      fab_out_valid <= 1'b0;
+      out_valid_q <= 1'b0;
     end else begin
-      fab_out_valid <= header_send | read2_valid;
+      out_valid_q <= header_send | read2_valid;
     end
   end
+
+  // valid and credit are low from the first cycle of reset, since a register would fall one edge later
+  assign fab_out_valid = out_valid_q & ~reset;
+  assign fab_in_credit = in_credit_q & ~reset;
 
   always @(posedge out_clk) begin
     fab_out_data <= header_send ? {227'd0, header} : beat;

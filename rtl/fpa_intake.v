@@ -3,7 +3,7 @@ module fpa_intake (
   input  wire         reset,
   input  wire         scan_en,
   input  wire         quad_valid,
-  output reg          quad_ready,
+  output wire         quad_ready,
   input  wire         quad_config,
   input  wire [12:0]  quad_x,
   input  wire [12:0]  quad_y,
@@ -30,8 +30,12 @@ module fpa_intake (
   reg  [9:0] sequence_q;
   wire [8*ENTRY-1:0] entry_all;
   wire       in_clk;
+  reg        ready_q;
 
-  wire accept = quad_valid & quad_ready;
+  // low from the first cycle of reset, since the register falls one edge later
+  assign quad_ready = ready_q & ~reset;
+
+  wire accept = quad_valid & ready_q;
   wire [ENTRY-1:0] accept_entry = {sequence_q, quad_color, quad_coverage, quad_y, quad_x, quad_config};
 
   wire [3:0] count = write_q - head_q;
@@ -94,7 +98,7 @@ module fpa_intake (
       read_hot_q <= 8'd1;
       write_q <= 4'd0;
       sequence_q <= 10'd0;
-      quad_ready <= 1'b0;
+      ready_q <= 1'b0;
       in_valid <= 1'b0;
     end else begin
       head_q <= head_q + {3'd0, retire};
@@ -106,7 +110,7 @@ module fpa_intake (
         sequence_q <= sequence_q + 10'd1;
       end
       // retire arrives late, so it only picks between two precomputed limits
-      quad_ready <= retire ? count_kept <= 4'd7 : count_kept <= 4'd6;
+      ready_q <= retire ? count_kept <= 4'd7 : count_kept <= 4'd6;
       // a color miss sends the read pointer back to the quad after the held one
       if (cancel) begin
         read_q <= head_q + 4'd1;
