@@ -23,6 +23,8 @@ module fpa_tb;
   localparam int CASE_BEGIN = 14;
   localparam int CASE_END = 15;
   localparam int CASE_PLAN = 16;
+  localparam int RESET = 17;
+  localparam int IDLE_RESET = 18;
   localparam int CASE_TRANSFER = 100;
 
   // steps of the eviction case
@@ -47,9 +49,11 @@ module fpa_tb;
     logic [31:0] argument;
   } item_t;
 
+  // offer: cycles from the reset's start for which quad_valid stays high
   typedef struct {
     int kind;
     int value;
+    int offer;
   } trigger_t;
 
   class VectorBeat;
@@ -176,6 +180,12 @@ module fpa_tb;
   int resets_done;
   bit trigger_armed;
   longint trigger_start;
+  longint reset_offer_end;
+  bit reset_idle;
+  int resets_offered_idle;
+  int resets_offered_in_traffic;
+  int reset_transfers_lost;
+  int reset_fill_beats;
 
   // phases
   bit phase_active;
@@ -573,19 +583,30 @@ module fpa_tb;
     int tx;
     int ty;
     int samples;
-    reset_plan.push_back('{0, 200});
-    reset_plan.push_back('{1, 3});
-    reset_plan.push_back('{2, 5});
-    reset_plan.push_back('{3, 2});
-    reset_plan.push_back('{1, 7});
-    reset_plan.push_back('{0, 700});
-    reset_plan.push_back('{1, 0});
+    reset_plan.push_back('{0, 200, 4});
+    reset_plan.push_back('{1, 3, 3});
+    reset_plan.push_back('{2, 5, 3});
+    reset_plan.push_back('{3, 2, 5});
+    reset_plan.push_back('{1, 7, 0});
+    reset_plan.push_back('{0, 700, 0});
+    reset_plan.push_back('{1, 0, 6});
     samples = random.range(1, 3);
     configure(any_base(), 40, samples, random.below(4));
     tx = random.range(0, 16);
     ty = random.range(0, 2000);
-    for (int segment = 0; segment < 5; segment++) begin
+    for (int segment = 0; segment < 6; segment++) begin
       random_quads(160, tx, ty, 24, 8, samples);
+
+      // idle resets with dirty tiles cached and a quad on offer
+      if (segment == 1 || segment == 3) put(IDLE_RESET, 0, 0, '0, '0, segment == 1 ? 3 : 5);
+
+      // a reset while hits stream, with beats leaving and room at the port
+      if (segment == 2) begin
+        raster(tx, ty, 2, 1, '1);
+        put(DRAIN);
+        raster(tx, ty, 2, 1, '1);
+        put(RESET, 0, 0, '0, '0, 4);
+      end
       flush_caches();
     end
   endfunction
@@ -1220,8 +1241,10 @@ module fpa_tb;
 
   // driver and checks
 
-  function automatic void start_reset(int length);
+  function automatic void start_reset(int length, int offer);
     item_t probe;
+    bit held;
+    held = offering;
     if (offering) items.push_front(offered);
     offering = 0;
     if (stream_configured) begin
@@ -1238,6 +1261,12 @@ module fpa_tb;
     probe.coverage = random_coverage(0);
     probe.color = random_colors();
     items.push_front(probe);
+
+    // the quad on offer stays on the port into the reset, and is queued again
+    // as well, because a transfer taken before reset is asserted is lost
+    if (!held) offered = probe;
+    reset_offer_end = cycle + offer;
+    reset_idle = blender.pending.size() == 0 && fabric.idle();
     in_reset = 1;
     reset_left = length;
     reset_start = cycle;
@@ -1519,8 +1548,11 @@ module fpa_tb;
       fail($sformatf("bench: the miss run saw %0d write-backs and %0d reads", stream_writebacks, stream_reads));
     if (test == "read_modify_write" && stream_read_modify_writes < 50)
       fail($sformatf("bench: only %0d quads took the read-modify-write path", stream_read_modify_writes));
-    if (test == "reset" && resets_done < 7)
+    if (test == "reset" && resets_done < 10)
       fail($sformatf("bench: only %0d resets were applied", resets_done));
+    if (test == "reset" && (resets_offered_idle < 2 || resets_offered_in_traffic < 4 || reset_fill_beats < 1))
+      fail($sformatf("bench: quad_valid was high in the first cycle of reset in %0d idle resets and %0d in traffic, and %0d fill beats were sent as a reset started",
+                     resets_offered_idle, resets_offered_in_traffic, reset_fill_beats));
     if (test == "starve" && fabric.starved_cycles < 2000)
       fail($sformatf("bench: credits were withheld for only %0d cycles", fabric.starved_cycles));
     if (test == "vectors" && vector_cases_checked != 3)
@@ -1562,6 +1594,8 @@ module fpa_tb;
     check_expectations();
     $display("note: %0d quads, %0d beats, %0d configuration packets, %0d resets", blender.quads, blender.beats,
              configs_accepted, resets_done);
+    $display("note: quad_valid high in the first cycle of reset in %0d idle resets and %0d in traffic, %0d transfers lost to reset, %0d fill beats sent as a reset started",
+             resets_offered_idle, resets_offered_in_traffic, reset_transfers_lost, reset_fill_beats);
     $display("note: %0d read requests, %0d write-backs, %0d blocks compared, %0d read-modify-write quads, %0d multi-cycle quads",
              fabric.read_requests, fabric.writebacks, compared, reference.read_modify_writes, reference.multi_cycle_quads);
     $display("note: %0d quads had their latency judged, longest %0d cycles", blender.timed, blender.latency_max);
@@ -1645,6 +1679,20 @@ module fpa_tb;
             default: plan_eviction_cases();
           endcase
         end
+        RESET: begin
+          start_reset(random.range(8, 24), int'(item.argument));
+          return;
+        end
+        IDLE_RESET: begin
+          // a reset on a trigger ends a drain early, so the block is drained again here
+          if (blender.pending.size() != 0 || !fabric.idle()) begin
+            items.push_front(item);
+            draining = 1;
+            return;
+          end
+          start_reset(random.range(8, 24), int'(item.argument));
+          return;
+        end
         FABRIC_MODE: fabric.set_mode(int'(item.argument));
         BUBBLES: bubble_percent = int'(item.argument);
         PROBE: begin
@@ -1689,6 +1737,7 @@ module fpa_tb;
                cycle, trigger.kind, trigger.value, fabric.writing, fabric.write_beat, fabric.reading, fabric.read_beat);
       void'(reset_plan.pop_front());
       trigger_armed = 0;
+      start_reset(random.range(8, 24), trigger.offer);
       return 1;
     end
     return 0;
@@ -1698,15 +1747,28 @@ module fpa_tb;
     bit credit;
     bit fill_valid;
     logic [255:0] fill_data;
+    bit presenting;
     cycle++;
     now = cycle;
     if (cycle == 1 && bank_write_check && write_probes != 8)
       fail($sformatf("bench: +bank_writes needs the write probe in all eight index-map banks, %0d found", write_probes));
 
+    // rst_n is driven low from edge reset_start, so the synchronizer reads it
+    // low at reset_start + 1 and asserts reset at reset_start + 2. The values
+    // read at reset_start + 3 are those of the first cycle of reset, and a
+    // transfer read at + 1 or + 2 is an ordinary one that the reset then loses.
     if (in_reset) begin
-      if (cycle - reset_start >= 5 && (quad_ready || blend_valid != 0 || fab_out_valid || fab_in_credit))
-        fail($sformatf("outputs active %0d cycles into reset: quad_ready %b blend_valid %b fab_out_valid %b fab_in_credit %b (Reset)",
-                       cycle - reset_start, quad_ready, blend_valid, fab_out_valid, fab_in_credit));
+      if (cycle - reset_start >= 3) begin
+        if (quad_valid && quad_ready)
+          fail($sformatf("quad port transfer in cycle %0d of reset (Reset)", cycle - reset_start - 2));
+        if (quad_ready || blend_valid != 0 || fab_out_valid || fab_in_credit)
+          fail($sformatf("outputs active in cycle %0d of reset: quad_ready %b blend_valid %b fab_out_valid %b fab_in_credit %b (Reset)",
+                         cycle - reset_start - 2, quad_ready, blend_valid, fab_out_valid, fab_in_credit));
+        if (cycle - reset_start == 3 && quad_valid) begin
+          if (reset_idle) resets_offered_idle++;
+          else resets_offered_in_traffic++;
+        end
+      end else if (quad_valid && quad_ready) reset_transfers_lost++;
       fabric.reset();
       while (bank_writes.size() > 0) begin
         bank_write_t write;
@@ -1757,10 +1819,8 @@ module fpa_tb;
       fab_in_data <= fill_valid ? fill_data : 256'(noise.next());
       if (blend_valid != 0 || fab_out_valid || fill_valid) last_progress = cycle;
       if (trigger_fires()) begin
-        start_reset(random.range(8, 24));
         rst_n <= 0;
         fab_out_credit <= 0;
-        fab_in_valid <= 0;
       end
     end
 
@@ -1768,14 +1828,20 @@ module fpa_tb;
     if (in_reset) begin
       rst_n <= 0;
       fab_out_credit <= 0;
-      fab_in_valid <= 0;
+
+      // when a reset starts with a quad on offer, the fill beat just sent is
+      // kept, so that the block's credit for it falls in the first cycle of reset
+      if (cycle == reset_start && reset_offer_end > cycle) begin
+        if (fill_valid) reset_fill_beats++;
+      end else fab_in_valid <= 0;
     end
-    quad_valid <= offering && !in_reset && cycle >= hold_until;
-    quad_config <= offering ? offered.kind == 5'(CONFIG) : noise.next() % 2 == 0;
-    quad_x <= offering ? offered.x : 13'(noise.next());
-    quad_y <= offering ? offered.y : 13'(noise.next());
-    quad_coverage <= offering ? offered.coverage : 32'(noise.next());
-    quad_color <= offering ? offered.color : {noise.next(), noise.next()};
+    presenting = offering || (in_reset && cycle < reset_offer_end);
+    quad_valid <= presenting && (in_reset || cycle >= hold_until);
+    quad_config <= presenting ? offered.kind == 5'(CONFIG) : noise.next() % 2 == 0;
+    quad_x <= presenting ? offered.x : 13'(noise.next());
+    quad_y <= presenting ? offered.y : 13'(noise.next());
+    quad_coverage <= presenting ? offered.coverage : 32'(noise.next());
+    quad_color <= presenting ? offered.color : {noise.next(), noise.next()};
     scan_in <= 16'(noise.next());
 
     if (cycle - last_progress > 40000)
@@ -1829,6 +1895,12 @@ module fpa_tb;
     resets_done = 0;
     awaiting_ready = 0;
     trigger_armed = 0;
+    reset_offer_end = 0;
+    reset_idle = 0;
+    resets_offered_idle = 0;
+    resets_offered_in_traffic = 0;
+    reset_transfers_lost = 0;
+    reset_fill_beats = 0;
     phase_active = 0;
     configs_accepted = 0;
     replays_on_shared_pixels = 0;
