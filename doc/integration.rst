@@ -91,8 +91,9 @@ every port except ``clk`` and ``rst_n`` has a maximum external delay of
 Pin positions are in the abstract. The span of each edge's pins is listed
 in the floorplan record, section "Pins by edge". ``clk`` sits 2.0 um from
 the south-west corner. Every input is registered in the cycle in which it
-arrives and every output comes from a flip-flop, so no path runs from an
-input to an output.
+arrives and every output comes from flip-flops, so no path runs from an
+input to an output. The four outputs named in Interface, section "Reset",
+are a register ANDed with the synchronizer's second stage.
 
 Clocks and modes
 ----------------
@@ -134,11 +135,12 @@ Reset
 stage of a two-flop synchronizer, whose output resets the control flip-flops
 synchronously. The route from the pin to that stage is bounded at 500 ps
 without clock latency, and the sign-off run gives it 420 ps of slack at SS.
-The pin has no hold requirement. While the synchronized reset is asserted,
-``quad_ready``, ``blend_valid``, ``fab_out_valid`` and ``fab_in_credit`` are
-low and fill beats are not taken. ``quad_ready`` rises within four cycles
-after ``rst_n`` rises. The fabric partner must be reset together with the
-block, because both sides start from fixed credit counts.
+The pin has no hold requirement. The pulse length and the ports' behaviour
+in reset are given in Interface, section "Reset". The four outputs that it
+names are gated by the synchronized reset after their registers, so their
+output paths start at those registers and at the synchronizer's second stage.
+The fabric partner must be reset together with the block, because both sides
+start from fixed credit counts.
 
 Scan
 ----

@@ -50,7 +50,7 @@ Ports
    * - ``quad_ready``
      - out
      - west
-     - The block can take a transfer; driven from a flip-flop
+     - The block can take a transfer. No input reaches it in the same cycle
    * - ``quad_config``
      - in
      - west
@@ -145,6 +145,9 @@ Each tile occupies nine consecutive 256-byte blocks of memory, at block address
 
 in 28-bit block addresses (modulo 2\ :sup:`28`). Block A(T) is the tile's
 index map. Block A(T) + 1 + p is its color plane *p*, for p = 0 to 7.
+A quad with tx at or above pitch names the blocks of another tile. Quads of
+two tiles with the same T must not both arrive between two flushes or resets,
+and the outcome is undefined if they do.
 
 Index map. Word w of the index-map block holds bytes 8w to 8w+7: bits 31:0 are
 the even pixel's map and bits 63:32 the odd pixel's. In a pixel's 32 bits,
@@ -252,7 +255,7 @@ accesses once that data has returned.
 
 A quad that hits both caches and issues in one cycle gives its beats 11 cycles
 after the cycle in which it was accepted, unless quads ahead of it delay it.
-Each of the following delays it and every later quad by the cycles it costs,
+Each of the following delays it and every later quad by at most the cycles it costs,
 until the block next holds no quad:
 
 * an earlier quad that misses, takes more than one cycle in the lane stage, or
@@ -264,7 +267,9 @@ until the block next holds no quad:
 
 The orders that meet no index-map bank conflict are repeated quads on one
 position, rows of quads in raster order (left to right, row after row) and
-columns of quads (top to bottom, column after column). A stream in one of
+columns of quads (top to bottom, column after column, left to right), each
+as a single pass over a region. A stream that passes over the same region
+again is another order. A stream in one of
 these orders that starts when the block holds no quad, in which every quad
 hits both caches and issues in one cycle and no configuration packet comes,
 is accepted at one quad per clock, and each quad gives its beats 11 cycles
@@ -353,6 +358,8 @@ The index-map cache holds 64 tiles and the color cache 64 color planes, each
 with a tag array of 64 entries in flip-flops (valid, dirty, tx, ty, and the
 plane for color). A quad hits the index map when a valid entry has its
 (tx, ty), and hits a plane when a valid color entry has its (tx, ty, p).
+Every quad is looked up, also one with no covered sample, so such a quad on a
+tile that is not cached takes an index-map miss.
 
 Index-map miss. The quad waits until every earlier quad has
 given all its beats and every pending index-map word has been written. The
@@ -363,12 +370,15 @@ of the allocator, with its merged maps. Every later quad that has entered the
 pipeline is cancelled and will be processed again, in order, from the tag
 stage, so that it sees the held quad's maps but none of its own. Earlier quads
 finish. The block then services the miss, and repeats for each further plane
-of the held quad that misses. The held quad then continues.
+of the held quad that misses, in ascending plane order. The held quad then
+continues.
 
 Service of a miss. The victim is the lowest-numbered invalid entry, or
 otherwise the entry at the array's round-robin pointer, which then advances.
-A color victim is never an entry that holds a plane of the held quad's tile. If the
-victim is valid and dirty, the block writes its block back (header and eight
+A color victim is never an entry that holds a plane of the held quad's tile.
+The pointer moves past such entries to the first that holds none, which is
+the victim, and then stands at the entry after it. Reset sets both pointers
+to 0, and a flush leaves them. If the victim is valid and dirty, the block writes its block back (header and eight
 beats). It then sends a read request for the missing block, writes the eight
 fill beats into the banks, and marks the entry valid and clean.
 
@@ -408,9 +418,13 @@ meet on one address or resource, the outcome is:
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer. While the synchronized reset is
+``rst_n`` is sampled at rising edges of ``clk`` by a two-flop synchronizer
+and must be low at three or more of them in a row. A shorter pulse, or one
+while ``clk`` is stopped, may leave the block unreset. The synchronized reset
+is asserted from the second rising edge at which ``rst_n`` is low. While it is
 asserted, ``quad_ready``, ``blend_valid``, ``fab_out_valid`` and
-``fab_in_credit`` are low, and fill beats are not taken. After reset every tag
+``fab_in_credit`` are low, from its first cycle on, and fill beats are not
+taken. After reset every tag
 entry is invalid, the credit counts are as above, the configuration registers
 hold their reset values and the next quad gets sequence number 0.
 ``quad_ready`` rises within four cycles after ``rst_n`` rises, and a transfer

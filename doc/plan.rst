@@ -348,7 +348,9 @@ Test and clock      south  35
 ==================  =====  ====  ==============  =============================
 
 Every input is registered in the cycle in which it arrives, and every output
-comes from a flip-flop. Every port register is clocked within 30 ps of the
+comes from a flip-flop. The valid and credit outputs and ``quad_ready`` pass
+one AND gate with the synchronized reset after their registers, so that they
+fall in the first cycle of reset. Every port register is clocked within 30 ps of the
 mean clock arrival at the registers, from which the port budgets count. After
 the tree, a port register that is late moves onto the input of its leaf
 buffer and an early one gets a buffer of its own. The routed clock nets move
@@ -504,8 +506,11 @@ Run                         Covers
                             tag array
 ``test=config``             configuration and flush packets in mid-traffic
 ``test=starve``             credit starvation in both fabric directions
-``test=reset``              reset in mid-traffic and a transfer in the first
-                            cycle after reset
+``test=reset``              reset in mid-traffic, while hits stream and
+                            when idle, with a quad on offer into the first
+                            cycles of reset, the four gated outputs checked
+                            from the first cycle of the synchronized reset,
+                            and a transfer in the first cycle after reset
 ``test=read_modify_write``  the read-modify-write path at 8 samples
 ``test=pileup``             repeated quads on one position, six triangles
                             around a vertex, reads right after writes

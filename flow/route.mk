@@ -170,7 +170,7 @@ clocks-eco: build/eco/6_final.odb build/eco/6_final.spef
 clocks-fault: $(BUILD)/5_1_global_route.odb
 	CLOCK_DB=$< BAD_DB=$(BUILD)/clock_bad.odb $(OPENROAD) -exit -no_init tests/clock/make_bad.tcl
 	CLOCK_DB=$(BUILD)/clock_bad.odb $(CLOCK_CHECK) > $(BUILD)/logs/clock_fault.log; test $$? -eq 1
-	grep -q "^FAIL .*quad_ready.* from the mean arrival" $(BUILD)/logs/clock_fault.log
+	grep -q "^FAIL .*intake.ready_q.* from the mean arrival" $(BUILD)/logs/clock_fault.log
 
 # utilization at placement and at the final database, and its fault
 utilization: $(BUILD)/3_2_detail_place.odb

@@ -12,11 +12,29 @@ proc driver {net} {
   error "[$net getName] has no driver"
 }
 
-set source [driver [[$block findBTerm quad_ready] getNet]]
-while {![string match SDF* [[[$source getInst] getMaster] getName]]} {
-  set source [driver [[[$source getInst] findITerm A] getNet]]
+# quad_ready is its register ANDed with the reset synchronizer's second stage
+set register ""
+set sources [list [driver [[$block findBTerm quad_ready] getNet]]]
+while {[llength $sources]} {
+  set source [lindex $sources 0]
+  set sources [lrange $sources 1 end]
+  set inst [$source getInst]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match *reset_sync* [$inst getName]]} {
+      set register $inst
+      break
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend sources [driver [$iterm getNet]]
+    }
+  }
 }
-set register [$source getInst]
+if {$register eq ""} {
+  error "no register behind quad_ready"
+}
 
 # A routed database gets the new nets routed too, so that the check still
 # reads it with routed parasitics.

@@ -131,6 +131,7 @@ of the derivative is its own goal, 33,400 um2.
 | Cells | <= 100,000 | 88,711 placed (68,223 logic) | 89,010 placed (68,686 logic) | 87,334 placed (68,686 logic; trial E) |
 | Instances added or moved by the ECO | <= 300 | | 299 added, 0 moved | none (laid out whole) |
 | SLVT share | <= 35% | 15.5% | 15.8% | 14.7% (trial E) |
+| Lane-stage cycles of a quad with more accesses than lanes | ceil(fragments/lanes) | misses: one cycle more for 57,472 of the 2,464,384 access sets with 8 to 12 accesses (`model/issue_cycles.py`) | misses, as the base | misses, as the base |
 | Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | 4.00 | 4.00 (RTL bench, CI dry runs) |
 | Coverage | 90% of lines and branches | pass | pass | pass (trial E) |
 | Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the four new flip-flops, 865) | 16 chains, 13,778 flip-flops, 860 to 862 a chain (trial E) |
@@ -163,6 +164,15 @@ Closed:
   (run record "Mutant survivors of the frozen RTL").
 
 Open:
+- The lane stage's issue rule (Interface, section "Issue rule and
+  throughput") misses the requirements' ceil(fragments/lanes) cycles. Over
+  every top and bottom plane set, position and swizzle it takes one cycle
+  more for 512 of the 823,680 sets with 8 accesses, 3,712 of 732,160 with 9,
+  11,584 of 512,512 with 10, 20,224 of 279,552 with 11 and 21,440 of 116,480
+  with 12, and never otherwise (`python3 model/issue_cycles.py`). Such a
+  quad takes three cycles where two suffice, and the quads behind it wait
+  one cycle more. A rule that first takes one access from each bank that
+  still holds two would meet the requirement. It is not built.
 - The sign-off's own mutant proof stops after about a minute, so 99 and 107
   still count as its survivors. Survivor 13 is killed by the project's
   bank-write check, which the sign-off bench may not carry because it looks
