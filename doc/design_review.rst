@@ -412,3 +412,22 @@ again, and the column names the run record that holds their result.
      - The trunk leaf buffers moved 9 registers on trial E's placement; their clock-pin slew was not
        signed off, since the clean run stopped and the step is off. Trial E's 133 ps at TT
        stays open.
+   * - Later, found on the RTL. ``quad_ready``, ``blend_valid``, ``fab_out_valid`` and
+       ``fab_in_credit`` were registers cleared by the synchronized reset, so they were still high
+       in its first cycle, and a quad offered then was taken and dropped.
+     - serious
+     - Each output is its register ANDed with the inverse of the synchronized reset. The
+       synchronizer keeps both stages, so the reset is asserted from the same edge as before.
+     - ``test=reset`` and every other bench run: the four outputs low in every cycle of reset,
+       a quad held on offer into resets when idle, while hits stream and in traffic
+     - Pass on both revisions (bench 15 of 15). The RTL before the fix fails ``test=reset`` and
+       ``test=vectors``. Run record "Reset outputs in the first cycle of reset".
+   * - Later, found on the RTL. The issue rule (top row plane 0 to 7, then the bottom row) needs
+       three cycles for some quads with 8 to 12 accesses, where the requirements' ceil(n/6) is
+       two.
+     - serious
+     - Not fixed. The README lists it as a miss with its count. A rule that first takes one
+       access from each bank that still holds two would meet it.
+     - ``model/issue_cycles.py`` over every plane set, position and swizzle
+     - One cycle more for 57,472 of the 2,464,384 access sets with 8 to 12 accesses, never
+       otherwise.

@@ -701,10 +701,16 @@ foreach iterm $capture_pins {
     set hold [expr {min([worst_slack -to $iterm min BC], [worst_slack -to $iterm min WC])}]
     set setup [worst_slack -to $iterm max WC]
     if {$hold >= 0 || $setup < 40.0} break
+    # made in the database, as the taps are: the resizer's insert_buffer
+    # stops with EST-0104 on parasitics read from a SPEF
     set name eco_hold_[incr hold_added]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [sta_pin $iterm]] \
-      -buffer_name $name -net_name ${name}_net
-    set buffer [$block findInst $name]
+    set buffer [odb::dbInst_create $block $hold_buffer $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    set input [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
     lassign [pin_center $iterm] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -13,42 +13,47 @@ specification, plan and integration notes are in doc/.
 
 <img src="runs/route/final.png" alt="Routed layout" width="420">
 
-Final database of the ninth build, 222.048 x 170.910 um (cells, macros and
-signal wires; index-map banks west, color banks east, in facing pairs around
-their pin channels); the twelfth build's base is the same database.
-runs/route/eco_cells.png shows the twelfth build's ECO cells over the
-allocator.
+Final database of the base in the thirteenth build, 222.048 x 170.910 um
+(cells, macros and signal wires; index-map banks west, color banks east, in
+facing pairs around their pin channels), written by the final stage
+(`flow/final.tcl`). runs/route/eco_cells.png shows the twelfth build's ECO
+cells over the allocator.
 
 ## Status
 
-Release 1.2 (tag `v1.2` on commit e3ce6ec, run record "Release 1.2"). Both
-revisions are signed off. The twelfth build made the base from an empty
-build folder at 19689af (release 1.1) with `make build/fpa/6_final.odb`,
-and then ran `make signoff` in that folder at 4e127c6 and bd0a07c, which
-rebuilt no base stage and built the ECO revision from its patched RTL to its
-sign-off (run record "Functional ECO: a flag for each pixel").
+**Neither revision is signed off with the current RTL.** Release 1.2 (tag
+`v1.2` on commit e3ce6ec, run record "Release 1.2") signed off both
+revisions on the RTL before 3d043b1, in which `quad_ready`, `blend_valid`,
+`fab_out_valid` and `fab_in_credit` were still high in the first cycle of
+the synchronized reset. Since 3d043b1 each of them is its register ANDed
+with the inverse of the synchronized reset (run record "Reset outputs in
+the first cycle of reset"), and the bench checks them in every cycle of
+reset. The base's RTL changed, so both revisions must be laid out and
+signed off again.
 
-**Base revision: signed off.** The twelfth build repeats release 1.1's base
-to the last figure and ends in `SIGNOFF PASS fpa: 28 passed`, with every own
-check of the base and its fault passing and the views written;
-`signoff run signoff/fpa.toml --release` on that database ends in
-`SIGNOFF PASS fpa: 29 passed`, lock and record included.
+**Base revision: not signed off.** The thirteenth build made the base from
+an empty build folder at 3d043b1 with `make build/fpa/6_final.odb
+THREADS=12` (later commits change no base stage's input). Detailed routing
+ended with no violation and the threshold-voltage stage at +5.4 ps of setup
+at SS and +2.1 ps of hold at FF on the flow's timing. `signoff run
+signoff/fpa.toml --record` on its final database passed slack (36 of 36),
+lvs, grid, equiv, crossings, bench, coverage and the rest that it had
+reported when this was written, and failed electrical: 63 pins over the
+320 ps slew limit at SS (worst 352.6 ps at `_103719_/B`), 42 at TT and 59
+at FF, all on the loads of a few placement buffers with 40 to 90 loads that
+are SLVT already, so that the threshold-voltage stage could swap only 2 of
+their drivers (run record "Reset outputs in the first cycle of reset"). The
+sizing round (`make eco-size`, which repairs slew first) was started on that
+database and had not ended when this was written. Release 1.2's base had 12
+such pins before the swaps and none after.
 
-**ECO revision: signed off.** The functional ECO (drop the index-map bank
-write of a row whose pointers did not change) is patched, placed and routed
-on the routed base by `make eco-function`: a change flag for each pixel
-(four flip-flops), compared with its new plane in two levels after the
-allocator loop, 299 instances added, none moved, 56 base cells swapped to
-SLVT in place. Its sign-off in the same `make signoff` ends in
-`SIGNOFF PASS fpa_eco: 29 passed` (setup +5.2 ps at SS, hold +2.9 ps at FF),
-and `signoff run signoff/fpa_eco.toml --release` ends in
-`SIGNOFF PASS fpa_eco: 30 passed`. signoff/pending is empty.
-
-Files changed since v1.1 (`git diff --stat v1.1`), none of them read by a
-base stage: the ECO's patch and its script (eco/), the ECO's stage
-(flow/eco_function.tcl, flow/eco_taps.tcl, flow/eco.mk), the tap guard's
-fault (tests/eco/), tests/signoff.sh, signoff/fpa_eco.toml (the [frozen]
-reason), signoff/pending, runs/ and the documents.
+**ECO revision: not signed off.** Its patch builds against the thirteenth
+build's base netlist (4 registers and 285 gates, checked by simulation
+with three seeds). Its stage then stopped with EST-0104 (inconsistent
+parasitics state) at the first hold buffer on a new register's input (BC
+hold -1.2 ps after placement), a step that the twelfth build never reached.
+The stage now makes that buffer in the database, as it makes the tap
+buffers, and that form has not run yet.
 
 **Compact derivative (`fpa_compact`): not signed off.** The ECO revision's
 function on a die of 208.062 x 160.110 um (33,312.8 um2, goal 33,400 um2 or
@@ -71,50 +76,27 @@ the second took trial E's database to -144.0 ps once extracted. That clean
 run was stopped before sign-off. No clean run to sign-off, release run or
 release 1.3 exists. The bench passes on the derivative's RTL, and its
 index-map bank writes on the workload equal the ECO revision's (2,114), in
-the CI dry runs at c8df22b, 852abd1, f11cdcc and b9ef4f0.
-
-Files changed since v1.2 (`git diff --stat e3ce6ec`) that a base or ECO
-stage reads: `flow/floorplan.tcl`, `flow/global_place.tcl` and the new
-`flow/level.tcl`, which take the outline and floorplan choices from the
-level's settings (`flow/levels/fpa.mk` holds the released values), the
-Makefile, which reads the level, and `flow/global_route.tcl`, which now
-accepts an incremental route that leaves at most 20 gcell edges over
-capacity. Each of the three changed stages was run again on v1.2's input
-(the twelfth build's databases, 12 threads) and wrote a database byte for
-byte equal to v1.2's: the floorplan stage at 102fbf4 and c8df22b
-(2_1_floorplan.odb sha256 228dcdc3...), the global placement stage at
-102fbf4 (3_1_global_place.odb 4a7a17ec...) and the global route stage at
-ff014df and 5424239 (5_1_global_route.odb 05bd7ad3...). The clock tree
-stage's script, `flow/cts.tcl`, now reads the level setting
-`CTS_BRANCH_WINDOW`, which `flow/levels/fpa.mk` leaves empty, so that the
-branch step (`flow/cts_branches.tcl`) and its rule for gated port registers
-run only on a level that sets it, which neither level now does. That stage
-too was run again on v1.2's input at f11cdcc (12 threads; the script is
-unchanged since) and wrote a 4_1_cts.odb equal to v1.2's
-(f7bd7ba1...). The scan stitch stage, whose script now passes flops between
-chains whose lengths differ by more than one, was run again on v1.2's input
-with the script of this change (12 threads) and wrote v1.2's
-3_3_scan_stitch.odb (f09dfbf6...) and chain list. No later base stage's input changed, so the base and the ECO
-build as in v1.2. The other changes (`flow/route.mk`'s stamps and
-utilization fault, `flow/eco_clock.tcl`, `flow/eco_size.tcl` and
-`flow/eco_ports.tcl`, which no level's final input reads, the own checks, `tests/`,
-`tb/checks.sh`, `signoff/`, `runs/`, documents) are read by no base or ECO
-stage.
+the CI dry runs at c8df22b, 852abd1, f11cdcc, b9ef4f0 and fad201e. Trial
+E's layout predates the reset outputs' gating, which the derivative's RTL
+has from 3d043b1 on.
 
 ## Targets and results
 
-Base revision: the frozen RTL (commit 4070049), final database of the
-twelfth build (19689af, identical in every figure to the ninth and eleventh
-builds'). ECO revision: the twelfth build, its ECO stages at 4e127c6.
-Figures are from `signoff run` on each configuration in that build;
-runs/index.rst lists every run. Compact derivative: trial E of the run
-record "Compact derivative: floorplan trials", routed in its own folder
-with the stage scripts and settings of ff014df (the global route stage's
-count of overflowed edges was corrected after it, at 5424239), with
-`signoff run signoff/fpa_compact.toml` ending in `SIGNOFF FAIL fpa_compact:
-25 passed; failed: slack, clocks, electrical`; the bank writes, the
-hit rate and the bench come from the CI dry runs. The die area limit
-of the derivative is its own goal, 33,400 um2.
+The base and ECO columns are release 1.2's (RTL before the reset outputs'
+gating): base from the frozen RTL of commit 4070049, final database of the
+twelfth build (19689af), ECO revision from the twelfth build with its ECO
+stages at 4e127c6, figures from `signoff run` on each configuration in that
+build. The column "Base, 13th build" is the thirteenth build's base at
+3d043b1 (current RTL), from `signoff run signoff/fpa.toml --record` on its
+final database, with the checks that had reported when this was written.
+Compact derivative: trial E of the run record "Compact derivative:
+floorplan trials", routed in its own folder with the stage scripts and
+settings of ff014df, with `signoff run signoff/fpa_compact.toml` ending in
+`SIGNOFF FAIL fpa_compact: 25 passed; failed: slack, clocks, electrical`;
+the bank writes, the hit rate and the bench come from the CI dry runs. The
+die area limit of the derivative is its own goal, 33,400 um2. runs/index.rst
+lists every run. Setup and hold figures include the fakeram_256x64 delays,
+whose view is typical only, so they are estimates, as is power.
 
 | Target | Limit | Base revision | ECO revision | Compact derivative |
 |---|---|---|---|---|
