@@ -631,6 +631,24 @@ the row says otherwise.
      -
      -
      -
+   * - Base with the reset outputs gated (thirteenth build), from an empty folder, then ``signoff run signoff/fpa.toml --record``
+     - 3d043b1 (RTL and stages), 12 threads
+     - final database; sign-off failed electrical (63 pins over the slew limit at SS, worst 352.6 ps)
+     - +5.4 after the Vt swaps; slack passed in sign-off
+     - 0
+     - +2.1 at FF after the Vt swaps
+     - 1 gcell edge after the route stage's last incremental pass
+     - 0 router markers; sign-off LVS passes
+     -
+   * - CI script on a clean clone (``make ci THREADS=3``)
+     - fad201e
+     - 19 steps passed, 0 failed, 24 min
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records:
 
@@ -664,3 +682,4 @@ The records:
 * Functional ECO: a flag for each pixel
 * Release 1.2
 * Compact derivative: floorplan trials
+* Reset outputs in the first cycle of reset

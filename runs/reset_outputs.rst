@@ -56,7 +56,8 @@ Thirteenth build
 ``make build/fpa/6_final.odb THREADS=12`` ran from an empty build folder at
 3d043b1, on a 15-core machine, from 21:19 to 01:16. The clock tree stage
 took 4,346 s, global route 2,557 s and detailed routing 4,948 s, against
-806 s, 1,199 s and about 2,500 s on the eleventh build's machine.
+806.5 s, 1,198.7 s and 2,731.5 s in the eleventh build (run record
+"Eleventh build: both revisions from an empty build folder").
 
 .. code-block:: text
 

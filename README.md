@@ -128,24 +128,31 @@ revision.
 Closed:
 - Specification, plan, design reviews with each finding's test or run and
   its result, reference model, Murphi models, RTL and the self-checking
-  testbench (all twelve runs pass in both revisions).
+  testbench (all twelve runs pass in both revisions), which checks the four
+  reset-gated outputs from the first cycle of reset.
 - Flow from synthesis to GDS with its own checks; the routed rounds agree
   with sign-off to 0.1 ps on the base.
-- The base revision: SIGNOFF PASS in the twelfth build and with `--release`,
-  the record (`runs/signoff.csv`), every own check with its fault, the
-  hand-off views.
-- The ECO revision: SIGNOFF PASS in the twelfth build and with `--release`,
+- Release 1.2's base revision (RTL before 3d043b1): SIGNOFF PASS in the
+  twelfth build and with `--release`, the record (`runs/signoff.csv`),
+  every own check with its fault, the hand-off views.
+- Release 1.2's ECO revision: SIGNOFF PASS in the twelfth build and with `--release`,
   its fourth form after three well-founded attempts that missed setup at SS
   (run records "Functional ECO: dropping unchanged index-map writes",
   "Functional ECO: the change flag beside the plane" and "Functional ECO: a
   flag for each pixel"). The ECO stage never buffers a new register's clock
   or scan enable, and its guard stops on a planted one
   (`make eco-taps-fault`).
-- Mutant survivors 99 and 107: each proved equivalent by proofs at the
-  level of its own module, every proof's fault task failing as it must
+- Mutant survivors 100 and 109 (numbered 99 and 107 before the reset
+  outputs' gating added mutants ahead of them): each proved equivalent by
+  proofs at the level of its own module, every proof's fault task failing as it must
   (run record "Mutant survivors of the frozen RTL").
 
 Open:
+- Neither revision is signed off with the reset outputs gated. The
+  thirteenth build's base fails slew on 63 pins at SS (worst 352.6 ps)
+  and passed every other check that had reported. The ECO stage's new form
+  of its hold buffer has not run. Both revisions still need a build to
+  sign-off, `--release` runs and a release.
 - The lane stage's issue rule (Interface, section "Issue rule and
   throughput") misses the requirements' ceil(fragments/lanes) cycles. Over
   every top and bottom plane set, position and swizzle it takes one cycle
@@ -155,14 +162,14 @@ Open:
   quad takes three cycles where two suffice, and the quads behind it wait
   one cycle more. A rule that first takes one access from each bank that
   still holds two would meet the requirement. It is not built.
-- The sign-off's own mutant proof stops after about a minute, so 99 and 107
+- The sign-off's own mutant proof stops after about a minute, so 100 and 109
   still count as its survivors. Survivor 13 is killed by the project's
   bank-write check, which the sign-off bench may not carry because it looks
   inside the design. The three pass the sign-off's bars in both revisions.
-- The fill clock gate's hold buffer, which only a neighbouring register
+- In release 1.2, the fill clock gate's hold buffer, which only a neighbouring register
   needs, costs that gate's enable path 40.8 ps (it passes with +117 ps on the
   tree database; run record "Clock gates behind input ports").
-- The ECO's setup margin at SS is +5.2 ps and it uses 299 of its 300
+- In release 1.2, the ECO's setup margin at SS is +5.2 ps and it uses 299 of its 300
   instances, so a further change would need room found first.
 - The compact derivative is not signed off. Its best routed database, trial
   E's (the level's settings since b9ef4f0), misses setup at SS by 9.8 ps on
@@ -202,7 +209,7 @@ the model check.
 | `make clocks-final`, `make cells`, `make utilization-final`, `make targets` | Port registers about the mean clock arrival, SLVT share and hold-buffer area, utilization and ECO room, floorplan targets; each has a `-fault` target |
 | `make macros-eco`, `make eco-patch-fault`, `make eco-taps-fault` | Every macro of the ECO at its base place; a patch that does not apply cleanly stops the copy; a tap buffer planted on a new register's clock or scan enable stops the ECO stage's guard |
 | `tb/checks.sh bank_writes`, `tb/checks.sh faults` | Index-map bank writes of both revisions against the model; the bench's faults |
-| `tests/equiv/run.sh`, `tests/equiv/run.sh fault` | Proofs that mutants 99 and 107 change no register, and their faults |
+| `tests/equiv/run.sh`, `tests/equiv/run.sh fault` | Proofs that mutants 100 and 109 change no register, and their faults |
 | `make model`, `make vectors` | The Murphi models; the reference model's vector files |
 
 `build/` holds every built file. Each flow stage writes its own database and
