@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 LEVEL ?= fpa
 include flow/levels/$(LEVEL).mk
 RTL ?= $(sort $(wildcard rtl/*.v))
-FLOORPLAN_SETTINGS = $(FP_UTILIZATION) $(FP_ASPECT) $(FP_DIE_MAX) $(FP_CHANNEL) $(FP_STRIP) $(FP_CHANNEL_DENSITY) $(FP_ECO_ROOM) $(FP_PIN_BAND)
+FLOORPLAN_SETTINGS = $(FP_UTILIZATION) $(FP_ASPECT) $(FP_DIE_MAX) $(FP_CORE) $(FP_CHANNEL) $(FP_STRIP) $(FP_CHANNEL_DENSITY) $(FP_ECO_ROOM) $(FP_PIN_BAND)
 
 .PHONY: all synth floorplan pdn scan place
 all: place

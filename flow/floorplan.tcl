@@ -66,6 +66,15 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
 
+# A level whose outline is frozen gives its core instead, since a netlist a
+# few cells larger would otherwise take one row more.
+set core_size [level_setting FP_CORE]
+if {$core_size ne ""} {
+  lassign $core_size core_width core_height
+  set core_width [snap $core_width $site_width]
+  set core_height [snap $core_height $row_height]
+}
+
 # Each macro row holds four facing pairs around pin channels, with free strips
 # at the west and east edges; what the outline leaves over widens the gap
 # between the index-map and the color banks.

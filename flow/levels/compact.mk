@@ -11,6 +11,7 @@ LEVEL_RTL_INPUTS := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard eco/*.patch)) 
 export FP_UTILIZATION := 0.64
 export FP_ASPECT := 1.3
 export FP_DIE_MAX := 33400
+export FP_CORE :=
 export FP_CHANNEL := 12.0
 export FP_STRIP := 10.0
 # the channels take logic at half density, which takes the band from 75% to 70%

@@ -8,6 +8,9 @@ BUILD := build/fpa
 export FP_UTILIZATION := 0.56
 export FP_ASPECT := 1.3
 export FP_DIE_MAX :=
+# core of the frozen outline (width and height, um), 222.048 x 170.910 um with
+# its margins; empty derives it from the synthesized area
+export FP_CORE := 219.888 168.750
 # pin channel between facing banks, free strips at the west and east edges (um)
 export FP_CHANNEL := 12.0
 export FP_STRIP := 10.0
