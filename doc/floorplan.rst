@@ -6,8 +6,9 @@ of 219.888 x 168.750 um (1.303:1). Its sixteen ``fakeram_256x64`` macros
 stand in two rows of eight along the north and south edges of the core, and
 the logic fills the band between the rows, through which the data flows from
 the quad port on the west edge to the blender ports on the east edge. The
-floorplan stage derives the outline from the synthesized area at 56%
-utilization, as the plan shows under "RTL freeze", and finds the macros and
+outline was derived from the frozen RTL's synthesized area at 56%
+utilization, as the plan shows under "RTL freeze", and the floorplan stage
+now takes that core from the level's settings. It finds the macros and
 ports by query, so it follows the netlist. Figures below are read from the
 final database of the fifth build of the frozen RTL (flow of commit
 7a19d7f) unless a run is named.

@@ -292,8 +292,9 @@ register side.
 Floorplan
 ---------
 
-The outline is derived from the synthesized area by the floorplan stage
-itself, so it follows the RTL. The figures below are from the synthesis of
+The floorplan stage derives the outline from the synthesized area, unless
+the level gives a core, as the released level does once the RTL is frozen.
+The figures below are from the synthesis of
 the RTL at commit be0db1a (LANES = 6), after the synthesis buffers are
 removed. The frozen RTL's outline is given under RTL freeze.
 
@@ -534,8 +535,10 @@ RTL freeze
 
 The RTL is frozen at commit 4070049, with LANES = 6. From then on, an RTL
 change needs a reason from a report, a review or a failing test, and the
-change and its reason are recorded with the runs. The outline follows from
-the synthesis of the frozen RTL:
+change and its reason are recorded with the runs. The outline was derived
+from the synthesis of the frozen RTL, and it is fixed from then on: the
+released level gives the floorplan stage this core (``FP_CORE``), so that a
+later RTL change that adds a few cells keeps the die within its limit.
 
 ====================================  ====================================
 Quantity                              Value

@@ -86,6 +86,22 @@ Sign-off of the base
            fail slew/func/TT: 42 pins over; worst _103719_/B 0.3467 ns (at most 0.32), _107054_/B 0.3466 ns (at most 0.32)
            fail slew/func/FF: 59 pins over; worst _103719_/B 0.3575 ns (at most 0.32), _107054_/B 0.3574 ns (at most 0.32)
    PASS  slack        36 of 36 items passed, 1079 s
+   FAIL  clocks       8 of 10 items passed, 2545 s
+           fail slew/func/TT: 106.11 ps (at most 60), lane_stage.slot_entry[0].entry_q[178]$_DFF_P_/CLK; 4 of 13774 pins over
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 38001 (at most 37951)
+   SIGNOFF FAIL fpa (not signed off): 25 passed; failed: clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The die came out at 221.994 x 171.180 um, one row taller than the frozen
+outline, because the floorplan stage derived the core from the synthesized
+area, and this netlist has 76,509 cells against the frozen RTL's 75,924.
+From bc30dbd the released level gives the floorplan stage the frozen core
+(``FP_CORE``), and that stage, run alone on this build's netlist, writes
+222.048 x 170.910 um (37,950.2 um2, 56.1% starting utilization). The four
+registers over the clock-pin slew limit hang on a trunk net of the lane
+slot's gated clock, as one did on the compact derivative's trial E. Their
+mend, a leaf buffer of their own, runs only inside the branch step, which
+the released level leaves off.
 
 The worst pins are loads of ``net16732``, a 91-pin net driven by the
 placement buffer ``place16732`` (BUFx6f, SLVT), behind two more placement

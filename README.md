@@ -38,14 +38,19 @@ ended with no violation and the threshold-voltage stage at +5.4 ps of setup
 at SS and +2.1 ps of hold at FF on the flow's timing. `signoff run
 signoff/fpa.toml --record` on its final database passed slack (36 of 36),
 lvs, grid, equiv, crossings, bench, coverage and the rest that it had
-reported when this was written, and failed electrical: 63 pins over the
-320 ps slew limit at SS (worst 352.6 ps at `_103719_/B`), 42 at TT and 59
-at FF, all on the loads of a few placement buffers with 40 to 90 loads that
-are SLVT already, so that the threshold-voltage stage could swap only 2 of
-their drivers (run record "Reset outputs in the first cycle of reset"). The
-sizing round (`make eco-size`, which repairs slew first) was started on that
-database and had not ended when this was written. Release 1.2's base had 12
-such pins before the swaps and none after.
+reported when this was written, and ended in `SIGNOFF FAIL fpa (not signed off): 25 passed; failed:
+clocks, electrical, goals`. Electrical: 63 pins over the 320 ps slew limit
+at SS (worst 352.6 ps at `_103719_/B`), 42 at TT and 59 at FF, all on the
+loads of a few placement buffers with 40 to 90 loads that are SLVT already,
+so that the threshold-voltage stage could swap only 2 of their drivers.
+Clocks: 106.1 ps of clock-pin slew at TT on 4 registers of a lane slot
+hung on a trunk net. Goals: the die came out at 221.994 x 171.180 um
+(38,000.9 um2, over 37,951), because the floorplan stage derived it from a
+netlist 585 cells larger than the frozen RTL's. Since bc30dbd the released
+level gives the floorplan stage the frozen core, and that stage on this
+netlist writes 222.048 x 170.910 um. The sizing round (`make eco-size`,
+which repairs slew first) ran on the database too (run record "Reset
+outputs in the first cycle of reset").
 
 **ECO revision: not signed off.** Its patch builds against the thirteenth
 build's base netlist (4 registers and 285 gates, checked by simulation
@@ -98,25 +103,25 @@ die area limit of the derivative is its own goal, 33,400 um2. runs/index.rst
 lists every run. Setup and hold figures include the fakeram_256x64 delays,
 whose view is typical only, so they are estimates, as is power.
 
-| Target | Limit | Base revision | ECO revision | Compact derivative |
-|---|---|---|---|---|
-| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | +5.2, +117.5, +176.2 ps | -9.8, +105.7, +160.5 ps (trial E, routed; fails at SS) |
-| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.9 ps | +3.5, +2.5, +0.9 ps (trial E) |
-| Slew at SS | 320 ps | pass | pass (worst 316.5 ps) | pass at SS (worst 317.5 ps); 7 pins over at FF, worst 326.4 ps (trial E) |
-| Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | 32.3 ps at SS | fails: 70.0 ps at SS, 11 port registers over (trial E) |
-| Clock-pin slew at TT | 60 ps | 56.7 ps | 56.7 ps | fails: 133.3 ps on 27 pins (trial E) |
-| Static IR drop | 3% per rail | VDD 1.84%, VSS 1.21% | VDD 1.84%, VSS 1.21% | VDD 1.30%, VSS 1.14% (trial E) |
-| Power at TT on the workload | | 117.8 mW (macros 98.2 mW) | 115.9 mW (macros 98.2 mW) | 116.0 mW (trial E) |
-| Index-map bank writes on the workload | | 8,260 | 2,114 | 2,114 (RTL, CI dry runs at c8df22b and 852abd1) |
-| DRC, LVS | no violation | pass | pass | pass (trial E) |
-| Die area | <= 37,951 um2 (derivative <= 33,400 um2) | 37,950.2 um2 (222.048 x 170.910 um) | the same outline | 33,312.8 um2 (208.062 x 160.110 um), goal <= 33,400 um2 |
-| Cells | <= 100,000 | 88,711 placed (68,223 logic) | 89,010 placed (68,686 logic) | 87,334 placed (68,686 logic; trial E) |
-| Instances added or moved by the ECO | <= 300 | | 299 added, 0 moved | none (laid out whole) |
-| SLVT share | <= 35% | 15.5% | 15.8% | 14.7% (trial E) |
-| Lane-stage cycles of a quad with more accesses than lanes | ceil(fragments/lanes) | misses: one cycle more for 57,472 of the 2,464,384 access sets with 8 to 12 accesses (`model/issue_cycles.py`) | misses, as the base | misses, as the base |
-| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | 4.00 | 4.00 (RTL bench, CI dry runs) |
-| Coverage | 90% of lines and branches | pass | pass | pass (trial E) |
-| Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the four new flip-flops, 865) | 16 chains, 13,778 flip-flops, 860 to 862 a chain (trial E) |
+| Target | Limit | Base, release 1.2 | ECO, release 1.2 | Base, 13th build (3d043b1) | Compact derivative |
+|---|---|---|---| --- |---|
+| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | +5.2, +117.5, +176.2 ps | +5.4, +137.1, +188.6 ps | -9.8, +105.7, +160.5 ps (trial E, routed; fails at SS) |
+| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.9 ps | +20.5, +9.6, +2.1 ps | +3.5, +2.5, +0.9 ps (trial E) |
+| Slew at SS | 320 ps | pass | pass (worst 316.5 ps) | fails: 63 pins over at SS, worst 352.6 ps (59 at FF) | pass at SS (worst 317.5 ps); 7 pins over at FF, worst 326.4 ps (trial E) |
+| Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | 32.3 ps at SS | 37.1 ps | fails: 70.0 ps at SS, 11 port registers over (trial E) |
+| Clock-pin slew at TT | 60 ps | 56.7 ps | 56.7 ps | fails: 106.1 ps on 4 pins (`lane_stage.slot_entry[0]`) | fails: 133.3 ps on 27 pins (trial E) |
+| Static IR drop | 3% per rail | VDD 1.84%, VSS 1.21% | VDD 1.84%, VSS 1.21% | VDD 1.61%, VSS 1.28% | VDD 1.30%, VSS 1.14% (trial E) |
+| Power at TT on the workload | | 117.8 mW (macros 98.2 mW) | 115.9 mW (macros 98.2 mW) | 117.6 mW (macros 98.2 mW) | 116.0 mW (trial E) |
+| Index-map bank writes on the workload | | 8,260 | 2,114 | 8,260 (RTL, CI dry run at fad201e) | 2,114 (RTL, CI dry runs at c8df22b and 852abd1) |
+| DRC, LVS | no violation | pass | pass | pass | pass (trial E) |
+| Die area | <= 37,951 um2 (derivative <= 33,400 um2) | 37,950.2 um2 (222.048 x 170.910 um) | the same outline | fails: 38,000.9 um2 (221.994 x 171.180 um); the outline is fixed since bc30dbd | 33,312.8 um2 (208.062 x 160.110 um), goal <= 33,400 um2 |
+| Cells | <= 100,000 | 88,711 placed (68,223 logic) | 89,010 placed (68,686 logic) | 85,520 placed (68,830 logic) | 87,334 placed (68,686 logic; trial E) |
+| Instances added or moved by the ECO | <= 300 | | 299 added, 0 moved |  | none (laid out whole) |
+| SLVT share | <= 35% | 15.5% | 15.8% | 17.1% (flow's count) | 14.7% (trial E) |
+| Lane-stage cycles of a quad with more accesses than lanes | ceil(fragments/lanes) | misses: one cycle more for 57,472 of the 2,464,384 access sets with 8 to 12 accesses (`model/issue_cycles.py`) | misses, as the base | misses, as the base | misses, as the base |
+| Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | 4.00 | 4.00 | 4.00 (RTL bench, CI dry runs) |
+| Coverage | 90% of lines and branches | pass | pass | pass | pass (trial E) |
+| Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the four new flip-flops, 865) | not run | 16 chains, 13,778 flip-flops, 860 to 862 a chain (trial E) |
 
 Power figures are estimates on the typical-only SRAM model, whose power does
 not depend on writes, so the ECO's saving in the banks is not in them. The
@@ -149,9 +154,12 @@ Closed:
 
 Open:
 - Neither revision is signed off with the reset outputs gated. The
-  thirteenth build's base fails slew on 63 pins at SS (worst 352.6 ps)
-  and passed every other check that had reported. The ECO stage's new form
-  of its hold buffer has not run. Both revisions still need a build to
+  thirteenth build's base fails sign-off on slew (63 pins at SS, worst
+  352.6 ps), clock-pin slew (106.1 ps at TT on 4 registers on a trunk net)
+  and die area (38,000.9 um2, mended at the floorplan stage since bc30dbd).
+  Trunk registers get a leaf buffer of their own only inside the clock
+  tree's branch step, which the released level leaves off. The ECO stage's
+  new form of its hold buffer has not run. Both revisions still need a build to
   sign-off, `--release` runs and a release.
 - The lane stage's issue rule (Interface, section "Issue rule and
   throughput") misses the requirements' ceil(fragments/lanes) cycles. Over
