@@ -101,17 +101,19 @@ settings of ff014df, with `signoff run signoff/fpa_compact.toml` ending in
 the bank writes, the hit rate and the bench come from the CI dry runs. The
 die area limit of the derivative is its own goal, 33,400 um2. runs/index.rst
 lists every run. Setup and hold figures include the fakeram_256x64 delays,
-whose view is typical only, so they are estimates, as is power.
+whose view is typical only, and power and IR drop include the macros'
+power from that view and the specification's 3 mW, so all four are
+estimates.
 
 | Target | Limit | Base, release 1.2 | ECO, release 1.2 | Base, 13th build (3d043b1) | Compact derivative |
 |---|---|---|---| --- |---|
-| Setup at SS, TT, FF (5% derate, 30 ps uncertainty) | slack >= 0 | +5.6, +118.2, +173.7 ps | +5.2, +117.5, +176.2 ps | +5.4, +137.1, +188.6 ps | -9.8, +105.7, +160.5 ps (trial E, routed; fails at SS) |
-| Hold at SS, TT, FF | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.9 ps | +20.5, +9.6, +2.1 ps | +3.5, +2.5, +0.9 ps (trial E) |
+| Setup at SS, TT, FF (5% derate, 30 ps uncertainty), estimates | slack >= 0 | +5.6, +118.2, +173.7 ps | +5.2, +117.5, +176.2 ps | +5.4, +137.1, +188.6 ps | -9.8, +105.7, +160.5 ps (trial E, routed; fails at SS) |
+| Hold at SS, TT, FF, estimates | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.9 ps | +20.5, +9.6, +2.1 ps | +3.5, +2.5, +0.9 ps (trial E) |
 | Slew at SS | 320 ps | pass | pass (worst 316.5 ps) | fails: 63 pins over at SS, worst 352.6 ps (59 at FF) | pass at SS (worst 317.5 ps); 7 pins over at FF, worst 326.4 ps (trial E) |
 | Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | 32.3 ps at SS | 37.1 ps | fails: 70.0 ps at SS, 11 port registers over (trial E) |
 | Clock-pin slew at TT | 60 ps | 56.7 ps | 56.7 ps | fails: 106.1 ps on 4 pins (`lane_stage.slot_entry[0]`) | fails: 133.3 ps on 27 pins (trial E) |
-| Static IR drop | 3% per rail | VDD 1.84%, VSS 1.21% | VDD 1.84%, VSS 1.21% | VDD 1.61%, VSS 1.28% | VDD 1.30%, VSS 1.14% (trial E) |
-| Power at TT on the workload | | 117.8 mW (macros 98.2 mW) | 115.9 mW (macros 98.2 mW) | 117.6 mW (macros 98.2 mW) | 116.0 mW (trial E) |
+| Static IR drop, estimate | 3% per rail | VDD 1.84%, VSS 1.21% | VDD 1.84%, VSS 1.21% | VDD 1.61%, VSS 1.28% | VDD 1.30%, VSS 1.14% (trial E) |
+| Power at TT on the workload, estimate | | 117.8 mW (macros 98.2 mW) | 115.9 mW (macros 98.2 mW) | 117.6 mW (macros 98.2 mW) | 116.0 mW (trial E) |
 | Index-map bank writes on the workload | | 8,260 | 2,114 | 8,260 (RTL, CI dry run at fad201e) | 2,114 (RTL, CI dry runs at c8df22b and 852abd1) |
 | DRC, LVS | no violation | pass | pass | pass | pass (trial E) |
 | Die area | <= 37,951 um2 (derivative <= 33,400 um2) | 37,950.2 um2 (222.048 x 170.910 um) | the same outline | fails: 38,000.9 um2 (221.994 x 171.180 um); the outline is fixed since bc30dbd | 33,312.8 um2 (208.062 x 160.110 um), goal <= 33,400 um2 |
@@ -123,8 +125,8 @@ whose view is typical only, so they are estimates, as is power.
 | Coverage | 90% of lines and branches | pass | pass | pass | pass (trial E) |
 | Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the four new flip-flops, 865) | not run | 16 chains, 13,778 flip-flops, 860 to 862 a chain (trial E) |
 
-Power figures are estimates on the typical-only SRAM model, whose power does
-not depend on writes, so the ECO's saving in the banks is not in them. The
+The SRAM model's power does not depend on writes, so the ECO's saving in
+the banks is not in the power figures. The
 bank-write counts come from `tb/checks.sh bank_writes` on the RTL of each
 revision.
 
