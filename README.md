@@ -13,7 +13,7 @@ specification, plan and integration notes are in doc/.
 
 <img src="runs/route/final.png" alt="Routed layout" width="420">
 
-Final database of the base in the thirteenth build, 222.048 x 170.910 um
+Final database of the base in the thirteenth build, 221.994 x 171.180 um
 (cells, macros and signal wires; index-map banks west, color banks east, in
 facing pairs around their pin channels), written by the final stage
 (`flow/final.tcl`). runs/route/eco_cells.png shows the twelfth build's ECO
@@ -33,12 +33,11 @@ signed off again.
 
 **Base revision: not signed off.** The thirteenth build made the base from
 an empty build folder at 3d043b1 with `make build/fpa/6_final.odb
-THREADS=12` (later commits change no base stage's input). Detailed routing
+THREADS=12`. Detailed routing
 ended with no violation and the threshold-voltage stage at +5.4 ps of setup
 at SS and +2.1 ps of hold at FF on the flow's timing. `signoff run
-signoff/fpa.toml --record` on its final database passed slack (36 of 36),
-lvs, grid, equiv, crossings, bench, coverage and the rest that it had
-reported when this was written, and ended in `SIGNOFF FAIL fpa (not signed off): 25 passed; failed:
+signoff/fpa.toml --record` on its final database passed 25 checks, among
+them slack (36 of 36), drc, lvs, gatesim and mutants, and ended in `SIGNOFF FAIL fpa (not signed off): 25 passed; failed:
 clocks, electrical, goals`. Electrical: 63 pins over the 320 ps slew limit
 at SS (worst 352.6 ps at `_103719_/B`), 42 at TT and 59 at FF, all on the
 loads of a few placement buffers with 40 to 90 loads that are SLVT already,
@@ -49,8 +48,9 @@ hung on a trunk net. Goals: the die came out at 221.994 x 171.180 um
 netlist 585 cells larger than the frozen RTL's. Since bc30dbd the released
 level gives the floorplan stage the frozen core, and that stage on this
 netlist writes 222.048 x 170.910 um. The sizing round (`make eco-size`,
-which repairs slew first) ran on the database too (run record "Reset
-outputs in the first cycle of reset").
+which repairs slew first) was started on the routed database, saw only 8
+of the slew misses on its own parasitics and added 10 buffers. Its routing
+had not ended when this was written, so its result is not known.
 
 **ECO revision: not signed off.** Its patch builds against the thirteenth
 build's base netlist (4 registers and 285 gates, checked by simulation
