@@ -112,3 +112,28 @@ drivers, mended 5 of the 68 pins. The global route stage repairs slew with a
 10% margin on its estimated parasitics, and the routed wires of these nets
 came out longer. Release 1.2's base had 12 such pins before the swaps and
 none after, which its one driver swap mended.
+
+The sizing round (``make eco-size``) was started on the routed database to
+mend the slew. Its ``repair_design`` saw 8 slew misses on its own parasitics
+against sign-off's 63 and added 10 buffers in 8 nets. It was still in
+detailed routing when this record was written, so its result was not taken.
+
+ECO stage on this base
+----------------------
+
+The patch script built the patch against this build's netlist (4 registers
+and 285 gates, no register input differing from the ECO netlist in
+simulation with seeds 2 and 3). The stage placed the new cells (new paths
+estimated at -23.7 ps of setup at SS and -1.2 ps of hold at FF) and then
+stopped at its first hold buffer on a new register's input:
+
+.. code-block:: text
+
+   new paths, estimated after placement: WC setup -23.7, WC hold 20.8, BC setup 270.4, BC hold -1.2 ps
+   [ERROR EST-0104] inconsistent parasitics state
+
+The buffer came from the resizer's ``insert_buffer``, which stops on
+parasitics read from a SPEF. The twelfth build never needed such a buffer.
+The stage now makes it in the database, as it makes the tap buffers
+(aa810a3). That form was not run, because the base it would sit on fails
+sign-off.
