@@ -115,8 +115,20 @@ none after, which its one driver swap mended.
 
 The sizing round (``make eco-size``) was started on the routed database to
 mend the slew. Its ``repair_design`` saw 8 slew misses on its own parasitics
-against sign-off's 63 and added 10 buffers in 8 nets. It was still in
-detailed routing when this record was written, so its result was not taken.
+against sign-off's 63 and added 10 buffers in 8 nets. Routed and extracted,
+it kept the timing, and the flow's slew report on that extraction, the
+report whose count had matched sign-off's 63 on the final database, read
+3 pins over at SS and 2 at FF:
+
+.. code-block:: text
+
+   after routing, extracted, WC setup WNS 5.4 TNS 0, WC hold WNS 20.5 TNS 0, BC setup WNS 187.1 TNS 0, BC hold WNS 2.1 TNS 0
+   _077661_/C                            320.00  324.46   -4.46 (VIOLATED)
+   _077608_/C                            320.00  323.43   -3.43 (VIOLATED)
+   _077597_/C                            320.00  320.55   -0.55 (VIOLATED)
+
+The three are loads of ``net17163`` in the lane stage's steering. The
+round's database was not signed off.
 
 ECO stage on this base
 ----------------------

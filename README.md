@@ -49,8 +49,12 @@ netlist 585 cells larger than the frozen RTL's. Since bc30dbd the released
 level gives the floorplan stage the frozen core, and that stage on this
 netlist writes 222.048 x 170.910 um. The sizing round (`make eco-size`,
 which repairs slew first) was started on the routed database, saw only 8
-of the slew misses on its own parasitics and added 10 buffers. Its routing
-had not ended when this was written, so its result is not known.
+of the slew misses on its own parasitics and added 10 buffers. Once routed
+and extracted it left setup at +5.4 ps and hold at +2.1 ps, and the flow's
+own slew report on its extraction read 3 pins over at SS (worst 324.5 ps)
+and 2 at FF, where the final database had 63. That database has not been
+through sign-off, and the round is not on the way to the released level's
+final database.
 
 **ECO revision: not signed off.** Its patch builds against the thirteenth
 build's base netlist (4 registers and 285 gates, checked by simulation
