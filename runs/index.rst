@@ -649,6 +649,15 @@ the row says otherwise.
      -
      -
      -
+   * - CI script on a clean clone (``make ci THREADS=3``)
+     - bc30dbd (the frozen core)
+     - 19 steps passed, 0 failed, 25 min
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records:
 
