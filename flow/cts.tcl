@@ -166,6 +166,11 @@ foreach iterm $macro_clocks {
 }
 detailed_placement
 
+# registers on trunk nets (flow/cts_trunk.tcl)
+source flow/cts_trunk.tcl
+lassign [trunk_registers] trunk_buffers trunk_moved
+puts "registers on trunk nets: $trunk_moved behind $trunk_buffers leaf buffers of their own"
+
 # clock branches about the mean arrival, on a level that sets a window
 # (flow/cts_branches.tcl); the released level leaves it empty
 set branch_level [expr {[level_setting CTS_BRANCH_WINDOW] ne ""}]
@@ -346,7 +351,7 @@ set reports $::env(BUILD)/reports
 set summary [open $reports/cts.txt w]
 puts $summary [format "hold buffers %d, %.1f um2, %.2f%% of %.1f um2 of cells" \
   $hold_buffers $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
-puts $summary [format "tree: %d trunk nets, %d leaf nets, %d clock gates moved" [llength $trunks] [llength $leaves] $gates_moved]
+puts $summary [format "tree: %d trunk nets, %d leaf nets, %d clock gates moved, %d registers on trunk nets behind %d leaf buffers of their own" [llength $trunks] [llength $leaves] $gates_moved $trunk_moved $trunk_buffers]
 puts $summary $final_slack
 puts $summary [clock_figures core_clk]
 if {$branch_level} {

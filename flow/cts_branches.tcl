@@ -24,11 +24,9 @@
 # One delay buffer is taken as branch_step ps at SS. The means are measured
 # again after each round, since every move shifts the mean as well.
 #
-# Two faults of the tree are mended here too: registers hung on a net that
-# also drives tree buffers get a copy of one of those buffers, so that they
-# sit at the depth of their neighbours and off the trunk (one such register
-# on trial E saw 133 ps of clock slew at TT); and tree buffers left without a
-# load are removed (branch_clean, after the port registers move).
+# Tree buffers left without a load are removed (branch_clean, after the port
+# registers move). Registers on trunk nets are mended on every level, before
+# this step (flow/cts_trunk.tcl).
 
 set branch_window [level_setting CTS_BRANCH_WINDOW]
 set branch_step 18.0
@@ -45,9 +43,6 @@ proc clock_driver {net} {
   return NULL
 }
 
-proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
 
 proc is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
@@ -151,15 +146,6 @@ proc bypass {buffer} {
   odb::dbNet_destroy $output
 }
 
-proc loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
 
 # no clock gate anywhere below a net
 proc ungated_below {net} {
@@ -255,45 +241,6 @@ proc late_chains {branches} {
   return $result
 }
 
-# registers on a net that drives tree buffers as well
-proc trunk_registers {} {
-  set block [ord::get_db_block]
-  set moved 0
-  set index 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set buffers {}
-    set registers {}
-    foreach iterm [loads $net] {
-      set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
-        lappend buffers $inst
-      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
-        lappend registers $iterm
-      }
-    }
-    if {![llength $buffers] || ![llength $registers]} continue
-    set buffer [odb::dbInst_create $block [[lindex $buffers 0] getMaster] "branch_leaf_buffer_$index"]
-    set output [odb::dbNet_create $block "branch_leaf_$index"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set xs {}
-    set ys {}
-    foreach iterm $registers {
-      $iterm disconnect
-      $iterm connect $output
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $buffer setPlacementStatus PLACED
-    incr moved [llength $registers]
-    incr index
-  }
-  return [list $index $moved]
-}
 
 # tree buffers that drive nothing
 proc branch_clean {} {
@@ -336,9 +283,6 @@ proc port_branches {} {
   }
   return $keys
 }
-
-lassign [trunk_registers] trunk_buffers trunk_moved
-puts "registers on trunk nets: $trunk_moved behind $trunk_buffers leaf buffers of their own"
 
 set_propagated_clock [all_clocks]
 set port_keys [port_branches]
@@ -397,6 +341,6 @@ dict for {key value} $branches {
 }
 dict set branch_moves "port branches outside" $late_left
 set branch_after [branch_span $branches]
-set branch_summary "clock branches: $branch_before before, $branch_after after; [join [lmap {kind count} $branch_moves {format {%s %d} $kind $count}] {, }]; registers on trunk nets: $trunk_moved behind $trunk_buffers leaf buffers"
+set branch_summary "clock branches: $branch_before before, $branch_after after; [join [lmap {kind count} $branch_moves {format {%s %d} $kind $count}] {, }]"
 puts $branch_summary
 detailed_placement

@@ -1,7 +1,7 @@
 # Sizing round on the routed database, after the threshold-voltage stage or,
 # with ROUTED_REPAIR = size, after the port registers' clock round on it:
-# slew, then setup by sizing, then hold. ROUTED_REPAIR = size takes the
-# final database from here.
+# slew, then setup by sizing, then hold. ROUTED_REPAIR = vt-size (the
+# released level's) and size take the final database from here.
 #
 # The allocator loop keeps failing paths whose cells are all SLVT already,
 # so only larger cells gain more. Sizing and pin swaps change no net's
@@ -23,7 +23,11 @@ set hold_before [llength [lsearch -all [dict keys $::eco_cells] hold*]]
 # On trial E of the compact derivative, a placement buffer's 83-load net
 # read 326 ps at FF at its far pins once routed (limit 320), which no Vt
 # swap mends: its driver was SLVT already.
-repair_design -slew_margin 5 -cap_margin 5
+# A 5% margin on the thirteenth build's routed base saw 8 nets and left 3
+# pins over at SS once they were routed again (worst 324.5 ps): the new
+# buffers' nets come back longer than the placement estimate that the
+# repair judges them by. 15% leaves room for that.
+repair_design -slew_margin 15 -cap_margin 5
 set slewed [report_corners "after slew repair"]
 
 # cells on long nets keep their size

@@ -16,7 +16,7 @@ $(BUILD)/3_3_scan_stitch.odb: $(BUILD)/stamps/scan_stitch
 $(BUILD)/scan_chains.txt: $(BUILD)/3_3_scan_stitch.odb
 
 $(BUILD)/stamps/cts: $(BUILD)/3_3_scan_stitch.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/cts_branches.tcl flow/level.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_REPAIR_PERCENT) $(CTS_BRANCH_WINDOW))
+	$(call stamp,$< flow/cts.tcl flow/cts_trunk.tcl flow/cts_branches.tcl flow/level.tcl flow/clock_report.tcl $(CORNER_SETUP) $(COMMON),$(SETUP_REPAIR_PERCENT) $(CTS_BRANCH_WINDOW))
 
 $(BUILD)/4_1_cts.odb: $(BUILD)/stamps/cts
 	$(call STAGE,cts)
@@ -36,15 +36,20 @@ $(BUILD)/stamps/detail_route: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_2_detail_route.odb: $(BUILD)/stamps/detail_route
 	$(call STAGE,detail_route)
 
-# The final stage's input. ROUTED_REPAIR = vt (the default) takes it straight
-# from the threshold-voltage swaps, whose wires are the router's own; size
-# from the sizing round, which follows the port registers' clock round on
-# the swaps' database and routes its changed nets again (the sizing round
-# alone read 0.7 to 30.8 ps worse than the swaps' database once extracted on
-# the eighth build); 1 from the two repair rounds that move cells and route
-# again (port registers, then setup and hold), whose routing has not
-# converged on a routed build; 0 straight from detailed routing.
-export ROUTED_REPAIR ?= vt
+# The final stage's input. ROUTED_REPAIR = vt-size (the default) takes it
+# from the sizing round on the threshold-voltage swaps' database: the swaps
+# mend setup and hold without new wires, but not the slew of a placement
+# buffer's high-fanout net, which only the routed wires show (63 pins over
+# 320 ps at SS on the thirteenth build's final database, worst 352.6 ps,
+# every driver SLVT already), so the round buffers them and routes the
+# changed nets again. vt takes it straight from the swaps, whose wires are
+# the router's own; size from the sizing round after the port registers'
+# clock round on the swaps' database (the sizing round alone read 0.7 to
+# 30.8 ps worse than the swaps' database once extracted on the eighth
+# build); 1 from the two repair rounds that move cells and route again
+# (port registers, then setup and hold), whose routing has not converged on
+# a routed build; 0 straight from detailed routing.
+export ROUTED_REPAIR ?= vt-size
 export ECO_CLOCK_INPUT := $(if $(filter size,$(ROUTED_REPAIR)),5_5_eco_vt,5_2_detail_route)
 export ECO_SIZE_INPUT := $(if $(filter size,$(ROUTED_REPAIR)),5_3_eco_clock,5_5_eco_vt)
 export ECO_SIZE_SPEF := $(if $(filter size,$(ROUTED_REPAIR)),5_3_eco_clock,5_2_detail_route)
@@ -98,7 +103,7 @@ $(BUILD)/stamps/eco_size: $(BUILD)/$(ECO_SIZE_INPUT).odb $(BUILD)/$(ECO_SIZE_SPE
 $(BUILD)/5_6_eco_size.odb: $(BUILD)/stamps/eco_size
 	$(call STAGE,eco_size)
 
-export FINAL_INPUT := $(if $(filter 0,$(ROUTED_REPAIR)),5_2_detail_route,$(if $(filter vt,$(ROUTED_REPAIR)),5_5_eco_vt,$(if $(filter size,$(ROUTED_REPAIR)),5_6_eco_size,5_4_eco)))
+export FINAL_INPUT := $(if $(filter 0,$(ROUTED_REPAIR)),5_2_detail_route,$(if $(filter vt,$(ROUTED_REPAIR)),5_5_eco_vt,$(if $(filter size vt-size,$(ROUTED_REPAIR)),5_6_eco_size,5_4_eco)))
 
 $(BUILD)/stamps/final: $(BUILD)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,$< flow/final.tcl $(COMMON),$(FINAL_INPUT))

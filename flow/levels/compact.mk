@@ -23,8 +23,9 @@ export FP_UTIL_MIN := 64
 export FP_UTIL_MAX := 78
 # Clock branches stay as the tree builder leaves them (CTS_BRANCH_WINDOW
 # empty) and the final database comes from the threshold-voltage swaps
-# (ROUTED_REPAIR unset, so vt). The branch step at 12 ps and the routed port
+# (ROUTED_REPAIR = vt). The branch step at 12 ps and the routed port
 # round with the sizing round after it (ROUTED_REPAIR = size) were both
 # worse at SS on the clean run at 08b9460 and on trial E's database: see the
 # run record "Compact derivative: floorplan trials".
 export CTS_BRANCH_WINDOW :=
+export ROUTED_REPAIR := vt
