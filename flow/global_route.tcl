@@ -115,11 +115,15 @@ connect_supplies
 # The hold buffers and their legalisation cost setup: in the fourth build
 # the worst setup slack went from -37.8 ps after setup repair to -51.3 ps
 # after the hold round. One more setup pass on the rerouted nets takes that
-# back, and hold is repaired once more for what it moved.
+# back, and hold is repaired once more for what it moved. The pass only
+# sizes and swaps pins: on the fourteenth build's first run, a pass that
+# also buffered stopped the router with GRT-0229 (an edge usage of 65535)
+# as the resizer took back a batch of inserted buffers, 462 moves in, at
+# -33.3 ps from -37.8 ps.
 estimate_parasitics -global_routing
 report_corners "after the hold round"
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp -verbose
+repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 end_incremental_route
