@@ -705,12 +705,14 @@ the branch means at SS ran from -32.8 to +57.4 ps of the mean, and its
 routed database had 493 port registers more than 30 ps from it (the fill
 registers of the fabric link down to -70 ps). The mean is the port budgets'
 own, the mean clock arrival over every register at SS. Two steps were
-written for the tree stage, as a level setting (``CTS_BRANCH_WINDOW``), and
-both levels now leave them off:
+written for the tree stage. The first runs on every level; the second is a
+level setting (``CTS_BRANCH_WINDOW``), which both levels leave off:
 
 - Registers that the tree builder hung on a trunk get a leaf buffer of their
   own, a copy of the trunk's other loads, so that they sit at their
-  neighbours' depth and see a leaf's clock slew. This comes first.
+  neighbours' depth and see a leaf's clock slew. This comes first. The
+  thirteenth build's base, built before the step ran on every level, had
+  four such registers at 106.1 ps of clock-pin slew at TT.
 - Each branch that holds port registers, the registers below one clock
   gate or the ungated ones, moves as a whole to within 12 ps of the mean:
   delay buffers (BUFx12f, taken as 18 ps each at SS) go in front of an early
@@ -755,9 +757,15 @@ fixes took the registers beyond 30 ps from 493 to 34 and the worst from
 70.0 to 33.0 ps, as estimated, but the extracted result read -144.0 ps of
 setup at SS and -113.4 ps of hold at FF, since each fix was judged on the
 port offsets alone and moved whole branches. The derivative's final
-database therefore comes from the threshold-voltage swaps, as the
-released revisions' does, and its port registers, clock-pin slew and slew
-at FF stay open (README).
+database therefore comes from the threshold-voltage swaps, and its port
+registers, clock-pin slew and slew at FF stay open (README). The released
+base's comes from the sizing round after the swaps, without the port
+round: the round cuts each net with more than 16 loads whose extracted
+slew reaches 290 ps into strips of at most 16 loads with a buffer each,
+because the placement estimate by which the resizer judges a changed net
+read such nets 1.04 to 3.91 times lower than the extraction (run record
+"Fourteenth build: trunk registers, high-fanout nets and the frozen
+outline").
 
 Scan is as released: 16 chains stitched by location. The split into chains
 gives lengths that differ by at most one, and each synchronizer's first

@@ -658,6 +658,33 @@ the row says otherwise.
      -
      -
      -
+   * - Sizing round with the high-fanout cut on the thirteenth build's routed base
+     - b8af0b0's sizing round on 3d043b1's database, 4 threads
+     - sizing round, routed and extracted; no sign-off
+     - +5.1 (flow, extracted)
+     - 0
+     - +2.1 at FF
+     -
+     - 0 router markers; 0 pins over the slew limit at SS and FF (63 at SS before)
+     -
+   * - ECO stage with its hold buffer made in the database, on the thirteenth build's base
+     - aa810a3, 4 threads
+     - ECO placement and hold buffer; stopped by hand in its detailed route
+     - -24.0 after legalisation, estimated
+     - -0.026
+     - +1.1 at FF, estimated
+     -
+     -
+     -
+   * - Fourteenth build, first run (frozen core, trunk registers on every level)
+     - a65f551, 12 threads, the thirteenth build's synthesis
+     - global route stage, stopped by GRT-0229 in its second setup pass
+     - -36.8 after the tree; -106.3 on the first route; -37.8 after the hold round
+     - -7.080 after the tree
+     - +9.6 at FF after the tree
+     -
+     -
+     -
 
 The records:
 
@@ -692,3 +719,4 @@ The records:
 * Release 1.2
 * Compact derivative: floorplan trials
 * Reset outputs in the first cycle of reset
+* Fourteenth build: trunk registers, high-fanout nets and the frozen outline

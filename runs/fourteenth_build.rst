@@ -1,0 +1,126 @@
+Fourteenth build: trunk registers, high-fanout nets and the frozen outline
+==========================================================================
+
+The thirteenth build's base (run record "Reset outputs in the first cycle
+of reset") failed sign-off on three counts: 63 pins over the 320 ps slew
+limit at SS, 106.1 ps of clock-pin slew at TT on 4 registers hung on a
+trunk net, and a die of 38,000.9 um2. This build is the base again on the
+same RTL (3d043b1) with the mends of those three.
+
+Changes to the flow
+-------------------
+
+- bc30dbd: the released level gives the floorplan stage the frozen core
+  (``FP_CORE``), so the die is 222.048 x 170.910 um whatever the netlist's
+  area.
+- a65f551: registers on a net that also drives tree buffers get a leaf
+  buffer of their own on every level (``flow/cts_trunk.tcl``, in the tree
+  stage before the branch and port-register steps). Before, only the branch
+  step did this, and the released level leaves that step off. On the
+  thirteenth build's tree database, written after the port-register step
+  had added buffers of its own on leaf nets, the step finds 116 registers
+  on 23 such nets; in the tree stage, where it runs before that step, it
+  moved 7 registers behind 6 buffers in this build. The tree builder's delay buffers mark no trunk.
+- a65f551 and b8af0b0: the final database comes from the sizing round on
+  the threshold-voltage swaps (``ROUTED_REPAIR = vt-size``). The round
+  first chooses every net whose loads reach 290 ps of slew at either corner
+  on the extracted parasitics and that has more than 16 loads, holds those
+  nets from the resizer, repairs the rest with ``repair_design`` at a 10%
+  margin, sizes for setup and repairs hold, and then cuts each chosen net
+  by place: its loads sorted along x into strips of at most 16, with a
+  BUFx6f (SLVT) at each strip's centre fed from the net.
+- 1da0dc2: the global route stage's second setup pass, after the hold
+  round, only sizes and swaps pins (see "First run" below).
+
+Why the high-fanout nets are cut by place
+-----------------------------------------
+
+On the thirteenth build's routed database, with the parasitics of the
+flow's extraction, the worst slew pins read 2.35 times higher than the
+placement estimate that the resizer judges a changed net by:
+
+.. code-block:: text
+
+   placement estimate   _077661_/C ^ 144.10:152.56 v 115.91:122.65
+   extracted            _077661_/C ^ 341.20:358.63 v 321.87:338.09
+
+Over the 351 pins above 250 ps on the extraction of the earlier sizing
+round's database (5% margin, run record "Reset outputs in the first cycle
+of reset"), the ratio of extracted to estimated slew ran from 1.04 to 3.91.
+The 40-load net that that round's own buffer made (``net26479``) read 86
+ps on the estimate and 324.5 ps extracted. A wire resistance scaled by 2
+or 2.5 did not bring the estimates together (ratios 0.42 to 3.19 and 0.33
+to 2.91), so no margin on the estimate settles these nets, and the round
+cuts them by place instead.
+
+The cut was run on the thirteenth build's routed base (its
+``5_5_eco_vt.odb`` with the detailed route's extraction, 4 threads, 4,073 s):
+
+.. code-block:: text
+
+   split chosen: net16732, 90 loads, 357.5 ps, driver setup slack 44.5 ps
+   split chosen: net17163, 40 loads, 346.8 ps, driver setup slack 51.0 ps
+   split chosen: net18829, 35 loads, 296.9 ps, driver setup slack 262.3 ps
+   split chosen: net20392, 48 loads, 304.3 ps, driver setup slack 75.0 ps
+   [INFO RSZ-0038] Inserted 11 buffers in 9 nets.
+   26 cells added, resized or moved, 39 nets routed again; router violations: 0, antenna violations: 0
+   after routing, extracted, WC setup WNS 5.1 TNS 0, WC hold WNS 20.5 TNS 0, BC setup WNS 187.1 TNS 0, BC hold WNS 2.1 TNS 0
+   pins over the slew limit after routing, extracted: WC 0, BC 0
+
+Before the round the same report read 63 pins over at SS. These are the
+flow's own figures on its own extraction; that database was not signed off,
+since its outline and tree keep the thirteenth build's other two faults.
+
+ECO stage on the thirteenth build's base
+-----------------------------------------
+
+The ECO stage with its hold buffer made in the database (aa810a3) ran on
+the thirteenth build's final database with the patch built for it, and
+passed the point where the resizer's ``insert_buffer`` had stopped with
+EST-0104:
+
+.. code-block:: text
+
+   new paths, estimated after placement: WC setup -23.7, WC hold 20.8, BC setup 270.4, BC hold -1.2 ps
+   new paths, estimated after hold repair (1 buffers): WC setup -23.7, WC hold 26.2, BC setup 270.4, BC hold 1.6 ps
+   after legalisation, estimated, WC setup WNS -24.0 TNS -26, WC hold WNS 19.0 TNS 0, BC setup WNS 187.0 TNS 0, BC hold WNS 1.1 TNS 0
+
+It was stopped by hand in its detailed route, to free the cores for the
+sizing round's run above, so its routing, swaps and final stage did not
+run on that base.
+
+First run
+---------
+
+From a65f551, 12 threads (the synthesis run's count), with the thirteenth
+build's synthesis, whose stamp matched (same RTL and settings). Stage times:
+global placement 509 s, clock tree 1,549 s.
+
+.. code-block:: text
+
+   tree: 603 trunk nets, 152 leaf nets, 166 clock gates moved, 7 registers on trunk nets behind 6 leaf buffers of their own
+   after placement, WC setup WNS -36.8 TNS -7080, WC hold WNS 21.8 TNS 0, BC setup WNS 154.5 TNS 0, BC hold WNS 9.6 TNS 0
+   core_clk WC: 13774 registers, insertion 343.3 to 456.2 ps, mean 395.9, spread 112.9 ps; 2998 port registers -22.9 to +29.3 ps of the mean, -22.2 to +29.9 ps of their own mean; 16 macros -9.9 to +20.0 ps of the mean
+
+After the tree the worst setup slack was -36.8 ps (TNS -7.08 ns), against
+-9.5 ps (TNS -0.078 ns) in the thirteenth build and -25.9 ps (TNS -0.496
+ns) in release 1.2's twelfth build, which had the same outline. The worst
+path runs from ``writeback_buffer.forward_slot0[0]`` on the ungated
+register tree, clocked 491.7 ps after the clock port behind seven of the
+tree builder's delay buffers, to ``allocator.fl_access[3]`` behind the FL
+clock gate, clocked 342.1 ps after it (estimated on placement).
+
+The global route stage read -106.3 ps on its first route (thirteenth
+build: -63.7 ps), -32.2 ps after its setup repair and -37.8 ps after the
+hold round. Its second setup pass then stopped the router 462 moves in:
+
+.. code-block:: text
+
+   460* |  2 | 51 | 24 | 1 | 39 | +0.0% | -33.638 |  -537.9 | -1710.5 | 276 | allocator.fl_access\[5\]$_DFF_P_/D
+   462* |  1 | 41 | 21 | 1 | 39 | +0.0% | -33.270 |  -547.7 | -1751.9 | 276 | allocator.fl_access\[5\]$_DFF_P_/D
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (70, 187) usage=65535 limit=3400
+
+Between the two rows the resizer took back a batch of inserted buffers, and
+the incremental route's edge count went past its 16-bit range. From 1da0dc2
+that pass only sizes and swaps pins, so nothing it takes back changes a
+net.

@@ -211,9 +211,9 @@ the model check.
 |---|---|
 | `make ci` | The test command: model tests, four-state reset check and its fault, `signoff run --only lock,design,bench,mutants,coverage`, the bank-write check and the bench faults, the ECO patch fault, and beside them the flow through placement, `signoff run --early` and the floorplan and scan target check with its fault; for the compact derivative, `signoff run --only lock,design,bench`, its bank-write check, its flow through placement, `signoff run --early` on its placed database and the floorplan and scan target check with its fault |
 | `make signoff` | Both revisions: the flow to GDS, the ECO stage, `signoff run` on both configurations, every own check with its fault, and the views (tests/signoff.sh); hours |
-| `make final` | The flow to the final database, netlist, DEF and GDS: synthesis, floorplan, grid, scan, placement, clock tree, global and detailed routing, the threshold-voltage stage on the routed database, fill |
-| `make route`, `make eco-vt`, `make eco-size` | The flow to the routed database; the threshold-voltage stage (`SETUP_TARGET`, `HOLD_TARGET` in ps); the sizing round after it |
-| `make final ROUTED_REPAIR=0`, `=size`, `=1` | The final stage straight from detailed routing, through the sizing round (`LONG_NET_UM`), or through the older repair rounds that move cells (default `vt`, the threshold-voltage stage) |
+| `make final` | The flow to the final database, netlist, DEF and GDS: synthesis, floorplan, grid, scan, placement, clock tree, global and detailed routing, the threshold-voltage stage and the sizing round on the routed database, fill |
+| `make route`, `make eco-vt`, `make eco-size` | The flow to the routed database; the threshold-voltage stage (`SETUP_TARGET`, `HOLD_TARGET` in ps); the sizing round after it, which cuts the high-fanout nets over the slew limit by place and repairs the rest |
+| `make final ROUTED_REPAIR=0`, `=vt`, `=size`, `=1` | The final stage straight from detailed routing, from the threshold-voltage stage, through the port registers' clock round and the sizing round (`LONG_NET_UM`), or through the older repair rounds that move cells (default `vt-size`: the threshold-voltage stage, then the sizing round; the compact level keeps `vt`) |
 | `make eco-function` | The functional ECO on the base's final database: the patch, placement, routing, the Vt swaps (`make eco-swap`), fill and streaming (`ECO_ROUTE=0` stops after placement) |
 | `make views`, `make views-eco` | Hand-off views of either revision in build/*/views/ |
 | `make signoff-compact`, `make views-compact`, `make place-compact` | The compact derivative (`LEVEL=compact`, build/compact): the flow from its RTL to GDS, `signoff run signoff/fpa_compact.toml` and every own check with its fault (tests/signoff_compact.sh); its views; its flow through placement |
