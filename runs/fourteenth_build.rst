@@ -110,6 +110,17 @@ register tree, clocked 491.7 ps after the clock port behind seven of the
 tree builder's delay buffers, to ``allocator.fl_access[3]`` behind the FL
 clock gate, clocked 342.1 ps after it (estimated on placement).
 
+The setup repair after this tree stopped at -51.3 ps on
+``index_banks.bank[3].data_q[34]`` before its last pass took it to -36.7
+ps, and the banks were clocked from 9.9 ps before to 20.0 ps after the
+mean arrival, where the thirteenth build's were 34.5 to 12.2 ps before it;
+a bank's read data starts the paths into the allocator. The trunk step
+itself is not the cause: the tree stage at a65f551 on the thirteenth
+build's placement (3 threads) moved 6 registers behind 5 buffers and read
+the same timing after the tree as that build did (-146.3 ps, TNS -89.335
+ns against -89.320 ns). It was stopped in its setup repair, to free the
+cores for a CI run, so its final figures are not known.
+
 The global route stage read -106.3 ps on its first route (thirteenth
 build: -63.7 ps), -32.2 ps after its setup repair and -37.8 ps after the
 hold round. Its second setup pass then stopped the router 462 moves in:
@@ -124,3 +135,33 @@ Between the two rows the resizer took back a batch of inserted buffers, and
 the incremental route's edge count went past its 16-bit range. From 1da0dc2
 that pass only sizes and swaps pins, so nothing it takes back changes a
 net.
+
+Second run
+----------
+
+From 1da0dc2, the same folder, started at the global route stage (the
+stages before it unchanged), 12 threads. Stage times: global route 3,051 s,
+detailed route 6,126 s, threshold-voltage stage 2,001 s.
+
+.. code-block:: text
+
+   overflow: 0 at the end of the route, antenna violations: 0, hold buffers added: 513
+   after global route, WC setup WNS -36.5 TNS -1375, WC hold WNS 18.1 TNS 0, BC setup WNS 174.3 TNS 0, BC hold WNS 10.0 TNS 0
+   core_clk WC: 13774 registers, insertion 357.8 to 472.1 ps, mean 412.3, spread 114.4 ps; 2998 port registers -26.3 to +25.9 ps of the mean, -25.4 to +26.8 ps of their own mean; 16 macros -14.3 to +27.5 ps of the mean
+   after detailed route, WC setup WNS -51.7 TNS -2320, WC hold WNS 22.2 TNS 0, BC setup WNS 168.4 TNS 0, BC hold WNS 1.3 TNS 0
+   setup: 281 paths kept, 17 undone, 856 cells to SLVT; hold guard at FF 1.3 ps
+   clock paths: 23 buffers swapped one Vt for useful skew, of 116 tried
+   hold: 1 cells one Vt slower, of 1 tried, for hold at FF of 2.0 ps
+   slew: 5 pins over the limit at SS before, 0 after; 3 drivers to SLVT
+   SLVT: 14123 of 88495 cells (16.0%)
+   after the Vt swaps, WC setup WNS 5.2 TNS 0, WC hold WNS 11.0 TNS 0, BC setup WNS 171.8 TNS 0, BC hold WNS 1.3 TNS 0
+
+The second setup pass of the global route stage, sizing and pin swaps only,
+took the stage from -37.8 to -36.5 ps. The detailed router's markers after
+iterations 0 to 4 were 25,954 / 5,248 / 4,656 / 162 / 9, and none at the
+end. The threshold-voltage stage's Vt rounds reached -14.5 ps; its
+useful-skew step then swapped 23 clock buffers, 15 of them on the FL clock
+gate's branch from LVT to RVT, which clocks the allocator's flag registers
+later, and took setup at SS to +5.2 ps. The flow's slew report read 5 pins
+over the limit at SS before the stage (68 in the thirteenth build) and none
+after its driver swaps.

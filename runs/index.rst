@@ -685,6 +685,24 @@ the row says otherwise.
      -
      -
      -
+   * - Fourteenth build, second run (from the global route stage)
+     - 1da0dc2, 12 threads
+     - threshold-voltage stage; sizing round and sign-off after it
+     - -36.5 after global route; -51.7 after detailed routing; +5.2 after the Vt swaps
+     - 0 after the Vt swaps
+     - +1.3 at FF after the Vt swaps
+     - 0
+     - 0 router markers
+     -
+   * - CI script on a clean clone (``THREADS=3 tests/ci.sh``, empty HOME)
+     - d7a0dc3
+     - 19 steps passed, 0 failed, 32 min (beside the detailed route)
+     -
+     -
+     -
+     -
+     -
+     -
 
 The records:
 

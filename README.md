@@ -31,38 +31,45 @@ the first cycle of reset"), and the bench checks them in every cycle of
 reset. The base's RTL changed, so both revisions must be laid out and
 signed off again.
 
-**Base revision: not signed off.** The thirteenth build made the base from
-an empty build folder at 3d043b1 with `make build/fpa/6_final.odb
-THREADS=12`. Detailed routing
-ended with no violation and the threshold-voltage stage at +5.4 ps of setup
-at SS and +2.1 ps of hold at FF on the flow's timing. `signoff run
-signoff/fpa.toml --record` on its final database passed 25 checks, among
-them slack (36 of 36), drc, lvs, gatesim and mutants, and ended in `SIGNOFF FAIL fpa (not signed off): 25 passed; failed:
-clocks, electrical, goals`. Electrical: 63 pins over the 320 ps slew limit
-at SS (worst 352.6 ps at `_103719_/B`), 42 at TT and 59 at FF, all on the
-loads of a few placement buffers with 40 to 90 loads that are SLVT already,
-so that the threshold-voltage stage could swap only 2 of their drivers.
-Clocks: 106.1 ps of clock-pin slew at TT on 4 registers of a lane slot
-hung on a trunk net. Goals: the die came out at 221.994 x 171.180 um
-(38,000.9 um2, over 37,951), because the floorplan stage derived it from a
-netlist 585 cells larger than the frozen RTL's. Since bc30dbd the released
-level gives the floorplan stage the frozen core, and that stage on this
-netlist writes 222.048 x 170.910 um. The sizing round (`make eco-size`,
-which repairs slew first) was started on the routed database, saw only 8
-of the slew misses on its own parasitics and added 10 buffers. Once routed
-and extracted it left setup at +5.4 ps and hold at +2.1 ps, and the flow's
-own slew report on its extraction read 3 pins over at SS (worst 324.5 ps)
-and 2 at FF, where the final database had 63. That database has not been
-through sign-off, and the round is not on the way to the released level's
-final database.
+**Base revision: not signed off.** The thirteenth build made the base at
+3d043b1 from an empty build folder, and `signoff run signoff/fpa.toml
+--record` on its final database ended in `SIGNOFF FAIL fpa (not signed
+off): 25 passed; failed: clocks, electrical, goals` (slack, drc, lvs,
+gatesim and mutants passed): 63 pins over the 320 ps slew limit at SS
+(worst 352.6 ps), 106.1 ps of clock-pin slew at TT on 4 registers hung on a
+trunk net, and a die of 38,000.9 um2 (run record "Reset outputs in the
+first cycle of reset"). The fourteenth build carries the three mends (run
+record "Fourteenth build: trunk registers, high-fanout nets and the frozen
+outline"):
 
-**ECO revision: not signed off.** Its patch builds against the thirteenth
-build's base netlist (4 registers and 285 gates, checked by simulation
-with three seeds). Its stage then stopped with EST-0104 (inconsistent
-parasitics state) at the first hold buffer on a new register's input (BC
-hold -1.2 ps after placement), a step that the twelfth build never reached.
-The stage now makes that buffer in the database, as it makes the tap
-buffers, and that form has not run yet.
+- the floorplan stage takes the frozen core (bc30dbd), 222.048 x 170.910 um;
+- registers on a trunk net get a leaf buffer of their own on every level
+  (a65f551);
+- the final database comes from the sizing round after the
+  threshold-voltage stage, which cuts each net with more than 16 loads
+  whose extracted slew reaches 290 ps into strips of at most 16 loads with
+  a buffer each (b8af0b0). On the thirteenth build's routed base that
+  round left no pin over the slew limit at SS or FF on the flow's own
+  extraction (63 at SS before), with setup at SS +5.1 ps and hold at FF
+  +2.1 ps. That database was not signed off.
+
+The fourteenth build ran the base at 1da0dc2 (its first run, at a65f551,
+stopped in the global route stage with GRT-0229; the stage's second setup
+pass now only sizes and swaps pins). Its global route ended at -36.5 ps of
+setup at SS with no overflow, detailed routing with no violation at -51.7
+ps, and the threshold-voltage stage at +5.2 ps of setup at SS and +1.3 ps
+of hold at FF, with no pin over the slew limit at SS on the flow's own
+report, 16.0% SLVT and 88,495 cells. The sizing round and the final stage
+were running when this was written, and the build has not been through
+sign-off.
+
+**ECO revision: not signed off.** The ECO stage now makes the hold buffer
+on a new register's input in the database (aa810a3), where the resizer's
+`insert_buffer` had stopped with EST-0104 on the thirteenth build's base.
+On that base the new form placed the buffer (hold at FF +1.6 ps on the new
+paths, estimated) and legalised the patch; it was stopped by hand in its
+detailed route, so its routing and timing on a routed base are not known.
+The ECO revision needs a new run on the fourteenth build's base.
 
 **Compact derivative (`fpa_compact`): not signed off.** The ECO revision's
 function on a die of 208.062 x 160.110 um (33,312.8 um2, goal 33,400 um2 or
@@ -160,13 +167,11 @@ Closed:
 
 Open:
 - Neither revision is signed off with the reset outputs gated. The
-  thirteenth build's base fails sign-off on slew (63 pins at SS, worst
-  352.6 ps), clock-pin slew (106.1 ps at TT on 4 registers on a trunk net)
-  and die area (38,000.9 um2, mended at the floorplan stage since bc30dbd).
-  Trunk registers get a leaf buffer of their own only inside the clock
-  tree's branch step, which the released level leaves off. The ECO stage's
-  new form of its hold buffer has not run. Both revisions still need a build to
-  sign-off, `--release` runs and a release.
+  thirteenth build's base failed sign-off on slew, clock-pin slew and die
+  area; the fourteenth build carries the mends of all three (run record "Fourteenth build: trunk registers, high-fanout nets and the
+  frozen outline"), and has not been through sign-off.
+  The ECO revision, `--release` runs and a release for the current RTL are
+  not made.
 - The lane stage's issue rule (Interface, section "Issue rule and
   throughput") misses the requirements' ceil(fragments/lanes) cycles. Over
   every top and bottom plane set, position and swizzle it takes one cycle
