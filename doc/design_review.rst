@@ -431,3 +431,18 @@ again, and the column names the run record that holds their result.
      - ``model/issue_cycles.py`` over every plane set, position and swizzle
      - One cycle more for 57,472 of the 2,464,384 access sets with 8 to 12 accesses, never
        otherwise.
+   * - Later, found on a layout. The resizer judges a net that it has changed by a placement
+       estimate, which read the routed slew of high-fanout nets 1.04 to 3.91 times too low; a
+       40-load net that a sizing round had made came back at 324.5 ps where the estimate read
+       86 ps. Registers hung on a trunk net saw 106.1 ps of clock slew, and the step that mends
+       them ran only with the branch step.
+     - serious
+     - The sizing round cuts every net with more than 16 loads whose extracted slew reaches 290
+       ps into strips of at most 16 loads with a buffer each, and the released final database
+       comes from that round. The trunk-register step runs on every level.
+     - The flow's slew report on the round's own extraction; sign-off's electrical and clocks
+       checks on the final database
+     - On the thirteenth build's routed base the round left no pin over the limit at SS or FF
+       (63 at SS before). The fourteenth build moved 7 registers off trunk nets. Neither result
+       has been through sign-off. Run record "Fourteenth build: trunk registers, high-fanout
+       nets and the frozen outline".
