@@ -165,3 +165,30 @@ gate's branch from LVT to RVT, which clocks the allocator's flag registers
 later, and took setup at SS to +5.2 ps. The flow's slew report read 5 pins
 over the limit at SS before the stage (68 in the thirteenth build) and none
 after its driver swaps.
+
+The sizing round then stopped in its hold repair (``make final``, 08:19):
+
+.. code-block:: text
+
+   on 5_5_eco_vt, WC setup WNS 5.2 TNS 0, WC hold WNS 11.0 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS 1.3 TNS 0
+   split kept: net20285, 104 loads, 308.3 ps, driver setup slack 22.9 ps
+   split chosen: net20274, 77 loads, 304.0 ps, driver setup slack 91.0 ps
+   split chosen: net18844, 41 loads, 292.0 ps, driver setup slack 41.3 ps
+   [INFO RSZ-0038] Inserted 11 buffers in 11 nets.
+   after slew repair, WC setup WNS 5.2 TNS 0, WC hold WNS 11.0 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS -1.2 TNS -1
+   after sizing, WC setup WNS 5.2 TNS 0, WC hold WNS 11.0 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS -1.2 TNS -1
+   [INFO RSZ-0046] Found 3 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |  -1.228 |  -1.228 | color_banks.bank[1].sram.macro/wd_in[62]
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'index_banks.bank\[2\].data_q\[60\]$_DFF_P_/QN'.
+
+The resizer's slew repair left 3 endpoints 1.2 ps under hold at FF, the
+first a color bank's write-data pin, and its hold repair then stopped on
+RSZ-3009, as the compact derivative's sizing round had on trial E. The
+named driver's net (``_005441_``: a scan input and an inverter) is not one
+of the nets held for the cut; why the resizer found no load to buffer was
+not found. No final database was written, so the fourteenth build has not
+been through sign-off. The round needs a hold repair that does not stop
+there, for example the threshold-voltage stage's own hold step (cells one
+Vt slower), which mended a 2.0 ps target on this database without a new
+cell; after such a change ``make final`` resumes at the sizing round.

@@ -687,7 +687,7 @@ the row says otherwise.
      -
    * - Fourteenth build, second run (from the global route stage)
      - 1da0dc2, 12 threads
-     - threshold-voltage stage; sizing round and sign-off after it
+     - threshold-voltage stage; the sizing round stopped on RSZ-3009 in its hold repair, no final database
      - -36.5 after global route; -51.7 after detailed routing; +5.2 after the Vt swaps
      - 0 after the Vt swaps
      - +1.3 at FF after the Vt swaps

@@ -59,9 +59,11 @@ pass now only sizes and swaps pins). Its global route ended at -36.5 ps of
 setup at SS with no overflow, detailed routing with no violation at -51.7
 ps, and the threshold-voltage stage at +5.2 ps of setup at SS and +1.3 ps
 of hold at FF, with no pin over the slew limit at SS on the flow's own
-report, 16.0% SLVT and 88,495 cells. The sizing round and the final stage
-were running when this was written, and the build has not been through
-sign-off.
+report, 16.0% SLVT and 88,495 cells. The sizing round after it then
+stopped in its hold repair on RSZ-3009 (3 endpoints 1.2 ps under hold at
+FF after its slew repair), so no final database was written and the build
+has not been through sign-off. The round's hold repair is the next step;
+`make final` then resumes at the sizing round.
 
 **ECO revision: not signed off.** The ECO stage now makes the hold buffer
 on a new register's input in the database (aa810a3), where the resizer's
