@@ -171,7 +171,8 @@ Open:
 - Neither revision is signed off with the reset outputs gated. The
   thirteenth build's base failed sign-off on slew, clock-pin slew and die
   area; the fourteenth build carries the mends of all three (run record "Fourteenth build: trunk registers, high-fanout nets and the
-  frozen outline"), and has not been through sign-off.
+  frozen outline"), and has not been through sign-off: its sizing round
+  stopped on RSZ-3009 in its hold repair.
   The ECO revision, `--release` runs and a release for the current RTL are
   not made.
 - The lane stage's issue rule (Interface, section "Issue rule and
