@@ -127,11 +127,15 @@ repair_timing -setup -setup_margin $setup_target -skip_buffering -skip_buffer_re
 set sized [report_corners "after sizing"]
 
 # hold to its margin
-repair_timing -hold -hold_margin $hold_target -verbose
-set repaired [report_corners "after hold repair"]
+# The cells on long nets are free again first: the hold repair buffers
+# ahead of the loads of a violating path's driver, and where all of them are
+# held (on the fourteenth build a scan input and an inverter on a net over
+# LONG_NET_UM) it finds no load to buffer and stops with RSZ-3009.
 foreach inst $kept {
   $inst setDoNotTouch 0
 }
+repair_timing -hold -hold_margin $hold_target -verbose
+set repaired [report_corners "after hold repair"]
 set hold_added [expr {[llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] hold*]] - $hold_before}]
 
 # the chosen nets cut by place (see above)
