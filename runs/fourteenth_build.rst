@@ -192,3 +192,72 @@ been through sign-off. The round needs a hold repair that does not stop
 there, for example the threshold-voltage stage's own hold step (cells one
 Vt slower), which mended a 2.0 ps target on this database without a new
 cell; after such a change ``make final`` resumes at the sizing round.
+
+Sizing round and final database
+-------------------------------
+
+The cause: the round holds every cell on a net longer than ``LONG_NET_UM``
+(30 um, half perimeter) while it sizes for setup, 43,762 cells on this
+base, and released them only after the hold repair. The violating driver's
+loads were all held, so the repair had no load to buffer. From ec9b4e8 the
+round frees them before the hold repair. A trial session on
+``5_5_eco_vt.odb`` with that order, stopped after the hold repair, added 3
+hold buffers and read +2.7 ps at FF. ``make final THREADS=12`` then resumed
+at the sizing round, at ec9b4e8 (52d3775 changes only that step's
+comment; the stage's stamp was written again for it without a new run).
+The round took 3,264 s, the final stage 65 s.
+
+.. code-block:: text
+
+   on 5_5_eco_vt, WC setup WNS 5.2 TNS 0, WC hold WNS 11.0 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS 1.3 TNS 0
+   after slew repair, WC setup WNS 5.2 TNS 0, WC hold WNS 11.0 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS -1.2 TNS -1
+   after sizing, WC setup WNS 5.2 TNS 0, WC hold WNS 11.0 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS -1.2 TNS -1
+   after hold repair, WC setup WNS 5.2 TNS 0, WC hold WNS 11.0 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS 2.7 TNS 0, hold buffers added: 3
+   after splitting 2 nets with 8 buffers (1 kept), without their wires, WC setup WNS 5.2 TNS 0, WC hold WNS 11.0 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS 2.7 TNS 0
+   22 cells added, resized or moved, 38 nets routed again; router violations: 0, antenna violations: 0
+   after routing, extracted, WC setup WNS 5.2 TNS 0, WC hold WNS 11.0 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS 2.7 TNS 0
+   pins over the slew limit after routing, extracted: WC 0, BC 0
+
+The net kept from the cut (``net20285``, 104 loads, 308.3 ps at SS) has a
+driver with 22.9 ps of setup slack, under the 25 ps that a buffer stage
+needs; it stays under the 320 ps limit on the flow's extraction.
+
+Sign-off of the base
+--------------------
+
+``SIGNOFF_ARGS=--record make signoff THREADS=14`` at 52d3775 ran the
+base's sign-off with 7 jobs beside the ECO stage (tests/signoff.sh). The
+base ended in SIGNOFF PASS in 2,550 s and wrote the base's figures of
+runs/signoff.csv:
+
+.. code-block:: text
+
+   $ signoff run signoff/fpa.toml -j 7 --out build/signoff/full --record
+   PASS  electrical   13 of 13 items passed, 792 s
+   PASS  slack        36 of 36 items passed, 801 s
+   PASS  clocks       10 of 10 items passed, 1920 s
+   PASS  ir           2 of 2 items passed, 2318 s
+   PASS  drc          3 of 3 items passed, 2464 s
+   PASS  mutants      2 of 2 items passed, 2550 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS fpa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS   0.005218 ns, allocator.ma_index_entry[0]$_DFFE_PP_/QN to index_banks.bank[6].data_q[24]$_DFF_P_/D
+   hold/func/FF    0.002715 ns, index_banks.bank[3].data_q[16]$_DFF_P_/QN to index_banks.bank[3].sram.macro/wd_in[16]
+   slew/func/SS    0 pins over; worst _099288_/A 0.2868 ns (at most 0.32)
+   slew/func/FF    0 pins over; worst _125675_/B 0.2728 ns (at most 0.32)
+   port_skew/func/SS/core_clk 0.036494 ns (at most 0.04545); 0 of 3024 port registers over
+   clocks slew/func/TT 53.929 ps (at most 60); 0 of 13774 pins over
+   drop/VDD 1.5769 %, drop/VSS 1.1736 % (at most 3)
+   goals die_area_um2 37950 (at most 37951), bench_hit_pixels_per_clock 4 (at least 3.96)
+
+The other checks (lock, size, structure, design, placement, crossings,
+coverage, bench, equiv, grid, macros, lvs, parasitics, corners, rtl,
+power, gatesim, exceptions, constrained, sdc, routing) passed as well; the
+log lists each. Setup at SS, TT and FF was +5.2, +114.7 and +170.4 ps, hold
++11.0, +6.1 and +2.7 ps; 88,517 placed cells (68,830 logic), 117.9 mW at TT
+on the workload (macros 98.2 mW). The three faults of the thirteenth
+build's sign-off are gone: no slew pin over at any corner, 53.9 ps of
+clock-pin slew at TT, and the frozen die of 37,950.2 um2.
+runs/route/final.png is this database's picture, written by the final
+stage (flow/final.tcl).

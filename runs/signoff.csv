@@ -19,19 +19,19 @@ fpa,bench_pixels_per_clock_read_after_write,4
 fpa,bench_pixels_per_clock_six_triangles,4
 fpa,bench_sustained_end_ns,6614.34
 fpa,bench_sustained_start_ns,3487.38
-fpa,cell_area_um2,12656.3
+fpa,cell_area_um2,12624.1
 fpa,core_area_um2,37106.1
 fpa,die_area_um2,37950.2
 fpa,excepted_endpoints,4
 fpa,exceptions,6
-fpa,hold_slack_ns,0.002884
+fpa,hold_slack_ns,0.002715
 fpa,max_delays_ns,0.5
 fpa,period_ns,0.909
-fpa,power_mw,117.793
-fpa,setup_slack_ns,0.005632
-fpa,synth_cells,75924
+fpa,power_mw,117.892
+fpa,setup_slack_ns,0.005218
+fpa,synth_cells,76509
 fpa,timed_endpoints,59880
-fpa,wire_length_um,927406
+fpa,wire_length_um,940702
 fpa_eco,bench_cycles,10236
 fpa_eco,bench_hit_latency_max_cycles,11
 fpa_eco,bench_hit_pixels_per_clock,4
