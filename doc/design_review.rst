@@ -443,6 +443,20 @@ again, and the column names the run record that holds their result.
      - The flow's slew report on the round's own extraction; sign-off's electrical and clocks
        checks on the final database
      - On the thirteenth build's routed base the round left no pin over the limit at SS or FF
-       (63 at SS before). The fourteenth build moved 7 registers off trunk nets. Neither result
-       has been through sign-off. Run record "Fourteenth build: trunk registers, high-fanout
-       nets and the frozen outline".
+       (63 at SS before). The fourteenth build moved 7 registers off trunk nets, and its base
+       passed sign-off's electrical and clocks checks (worst slew 286.8 ps at SS, clock-pin
+       slew 53.9 ps at TT; SIGNOFF PASS at 52d3775). Run record "Fourteenth build: trunk
+       registers, high-fanout nets and the frozen outline".
+   * - Later, found on a layout. The ECO's change flag reads plane nets of the allocator loop
+       that have weak drivers, and those nets get no tap buffer, since one would delay the
+       flag. Where the base holds the loop with little margin, the two new loads on such a net
+       cost the loop more than the ECO's Vt swaps can win back, and the patch's sweep of dead
+       gates removes base cells, which a frozen placement counts.
+     - serious
+     - Not mended. A mend has to give the loop and the flag their margin together.
+     - The ECO stage's extracted timing and sign-off's slack and frozen checks on the ECO
+       revision
+     - On the fourteenth build's base, -5.3 ps at SS on 11 ``allocator.fl_map`` endpoints
+       (+6.4 ps on the base for the worst path), and two removed base buffers;
+       ``SIGNOFF FAIL fpa_eco`` at 52d3775. Run record "Fourteenth build: trunk registers,
+       high-fanout nets and the frozen outline".

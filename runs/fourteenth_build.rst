@@ -199,12 +199,13 @@ Sizing round and final database
 The cause: the round holds every cell on a net longer than ``LONG_NET_UM``
 (30 um, half perimeter) while it sizes for setup, 43,762 cells on this
 base, and released them only after the hold repair. The violating driver's
-loads were all held, so the repair had no load to buffer. From ec9b4e8 the
+loads were all held, so the repair had no load to buffer. From 52d3775 the
 round frees them before the hold repair. A trial session on
 ``5_5_eco_vt.odb`` with that order, stopped after the hold repair, added 3
 hold buffers and read +2.7 ps at FF. ``make final THREADS=12`` then resumed
-at the sizing round, at ec9b4e8 (52d3775 changes only that step's
-comment; the stage's stamp was written again for it without a new run).
+at the sizing round with the script of 52d3775 under an earlier wording of
+that step's comment; once the comment was reworded, the stage's stamp was
+written again for it without a new run, since a comment changes no step.
 The round took 3,264 s, the final stage 65 s.
 
 .. code-block:: text
@@ -261,3 +262,109 @@ build's sign-off are gone: no slew pin over at any corner, 53.9 ps of
 clock-pin slew at TT, and the frozen die of 37,950.2 um2.
 runs/route/final.png is this database's picture, written by the final
 stage (flow/final.tcl).
+
+The base's release run, on the same folder at cebd74e (the tree whose
+runs/signoff.csv holds that record), ran every check with the release bars
+and compared the record:
+
+.. code-block:: text
+
+   $ signoff run signoff/fpa.toml --release -j 4 --out build/signoff/release_fpa
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS fpa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 58 min beside the ECO stage. No release tag was made, since the
+ECO revision is not signed off (below).
+
+ECO revision on the fourteenth build's base
+-------------------------------------------
+
+The same ``make signoff`` built the ECO revision on this base with 7
+threads (``eco_function`` 4,733 s, ``eco_swap`` 174 s, final 49 s):
+
+.. code-block:: text
+
+   base, WC setup WNS 5.2 TNS 0, WC hold WNS 11.0 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS 2.7 TNS 0
+   patch: 285 gates and 4 registers added, 12 base pins rewired, 2 cells swept
+   cells: 298 added, 0 of 94915 base cells moved, 2 removed
+   taps: 434 base nets read, longest new wire 33.6 um, 9 buffered (9 under 30 ps, 0 long), 16 left
+   new paths, estimated after legalisation: WC setup 2.2, WC hold 18.7, BC setup 235.3, BC hold 4.5 ps
+   298 cells added, resized or moved, 747 nets routed again; router violations: 0, antenna violations: 0
+   new paths, extracted: WC setup -3.7, WC hold 15.5, BC setup 235.0, BC hold 2.6 ps
+   after the ECO, extracted, WC setup WNS -10.9 TNS -104, WC hold WNS 11.1 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS 1.2 TNS 0
+   after the ECO's Vt swaps, WC setup WNS -5.3 TNS -29, WC hold WNS 11.1 TNS 0, BC setup WNS 170.5 TNS 0, BC hold WNS 1.2 TNS 0
+
+The Vt swaps (23 cells to SLVT) stopped at -5.3 ps on 11 endpoints, all
+``allocator.fl_map`` registers, whose paths are SLVT from end to end. The
+worst path, from ``writeback_buffer.forward_slot0[0]`` to
+``allocator.fl_map[10]``, read +6.4 ps on the base and -5.3 ps on the ECO,
+with the same cells and the same clock arrivals (445.8 and 311.5 ps at SS).
+Stage by stage, 9.0 of the 11.7 ps were lost at the two cells after the
+net of ``_124681_`` (OA21x2): that net went from 2 loads and 4.9 fF to 4
+loads and 7.2 fF, its two new loads being the patch's ``eco_cell_69`` and
+``eco_cell_137``. The next worst endpoint, ``allocator.fl_map[56]``, went from
++10.9 to -5.2 ps; 14.0 ps of that came the same way at ``_094219_``
+(AOI21x1, 2 loads and 2.6 fF to 4 loads and 5.8 fF) and the two cells
+after it. Both nets are plane
+nets, which the stage leaves without a tap buffer because a buffer there
+would delay the flag, and the flag's own paths read -3.7 ps once extracted.
+On the twelfth build the same patch met both with +5.2 ps; on this base
+the allocator loop holds +5.2 ps only through the useful skew on the FL
+gate's branch. A trial ``repair_timing -setup`` with sizing and pin swaps
+only, on the ECO's database, ended in a segmentation fault in its first
+iteration (RepairSetup), so no sizing figure was obtained.
+
+The ECO's sign-off, in the same ``make signoff`` with 14 jobs once the
+base's had ended:
+
+.. code-block:: text
+
+   $ signoff run signoff/fpa_eco.toml -j 14 --out build/signoff/eco_full --record
+   FAIL  frozen       9 of 10 items passed, 708 s
+           fail placement: 2 changes: place19334 (removed), place19335 (removed)
+           note: clock_tree: frozen.except allows 4 changes
+   FAIL  slack        35 of 36 items passed, 795 s
+           fail setup/func/SS: -0.005265 ns (at least 0), writeback_buffer.forward_slot0[0]$_DFF_P_/QN to allocator.fl_map[10]$_DFF_P_/D; 11 of 28913 endpoints miss, by 0.02866 ns in all
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL fpa_eco (not signed off): 27 passed; failed: frozen, slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off read the same -5.3 ps as the stage. Its other figures: setup
++113.9 and +170.9 ps at TT and FF, hold +11.1, +6.1 and +1.2 ps at SS, TT
+and FF, 298 cells added and none moved (goal 300), 35 resized, no slew pin
+over (worst 293.0 ps at SS), 53.9 ps of clock-pin slew. The second failure
+is the patch's sweep of dead gates: rewiring left two base buffers,
+``place19334`` and ``place19335``, without loads, the stage removed them,
+and the frozen placement counts a removed base cell as a change; the
+configuration's ``[frozen].except`` names only the four new registers. The
+record that this failing run wrote to runs/signoff.csv was not kept: the
+file holds release 1.2's ECO figures.
+
+The whole ``make signoff`` took 157 min and ended with 25 steps passed
+and one failed, the ECO's sign-off. Every own check of both revisions with
+its fault passed (four-state reset, scan shift through 16 chains, targets,
+cells, clocks, utilization, the ECO's macros, patch and tap guards), and
+both revisions' views were written:
+
+.. code-block:: text
+
+   === signoff_fpa: passed, 6328 s
+   === signoff_fpa_eco: FAILED, 1726 s (log build/signoff_logs/signoff_fpa_eco.log)
+   SIGNOFF PASS fpa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL fpa_eco (not signed off): 27 passed; failed: frozen, slack; not applicable: antenna, rebuilt, levels, faults, record
+   failed: signoff_fpa_eco
+   25 passed, 1 failed
+
+Two probes on the ECO's database, in scratch folders outside the build,
+for the mend:
+
+- The threshold-voltage stage's useful-skew step (clock buffers one Vt
+  slower on the capturing side, one faster on the launching side, with the
+  same guards), run once on ``5_eco_swap.odb``, swapped one buffer,
+  ``clkbuf_0_allocator.fl_clk`` from LVT to RVT, and read +0.6 ps of setup
+  at SS with hold at FF unchanged (+1.2 ps); a second round added 0.1 ps.
+- ``signoff run --only frozen`` on that database, through a scratch copy
+  of the ECO's configuration that named it, failed ``clock_tree`` on that
+  swap (``clkbuf_0_allocator.fl_clk (was BUFx12f_ASAP7_75t_L ..., is
+  BUFx12f_ASAP7_75t_R ...)``) as well as placement on the two swept
+  buffers. The ECO revision keeps the base's clock tree frozen, so that
+  step is not open to it as configured.

@@ -694,6 +694,42 @@ the row says otherwise.
      - 0
      - 0 router markers
      -
+   * - Fourteenth build, sizing round and final database (hold repair after the long-net cells are freed)
+     - 52d3775 (an earlier wording of one comment), 12 threads
+     - final database
+     - +5.2 after routing the changed nets, extracted
+     - 0
+     - +2.7 at FF
+     - 0
+     - 0 router markers
+     -
+   * - Fourteenth build, sign-off of the base (``SIGNOFF_ARGS=--record make signoff THREADS=14``)
+     - 52d3775
+     - SIGNOFF PASS fpa, 28 passed
+     - +5.2 (sign-off, SS)
+     - 0
+     - +2.7 at FF (sign-off)
+     -
+     - 0
+     - 12,624.1
+   * - Fourteenth build, release run of the base (``signoff run signoff/fpa.toml --release``)
+     - cebd74e
+     - SIGNOFF PASS fpa, 29 passed, record 35 of 35
+     - +5.2 (sign-off, SS)
+     - 0
+     - +2.7 at FF (sign-off)
+     -
+     - 0
+     - 12,624.1
+   * - Fourteenth build, ECO revision (``make signoff`` at 52d3775)
+     - 52d3775, 7 threads
+     - ECO final database; SIGNOFF FAIL fpa_eco (frozen, slack)
+     - -10.9 after the ECO's routing, extracted; -5.3 after its Vt swaps and in sign-off
+     - -0.029 (sign-off, 11 endpoints)
+     - +1.2 at FF (sign-off)
+     -
+     - 0
+     -
    * - CI script on a clean clone (``THREADS=3 tests/ci.sh``, empty HOME)
      - d7a0dc3
      - 19 steps passed, 0 failed, 32 min (beside the detailed route)

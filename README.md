@@ -13,7 +13,7 @@ specification, plan and integration notes are in doc/.
 
 <img src="runs/route/final.png" alt="Routed layout" width="420">
 
-Final database of the base in the thirteenth build, 221.994 x 171.180 um
+Final database of the base in the fourteenth build, 222.048 x 170.910 um
 (cells, macros and signal wires; index-map banks west, color banks east, in
 facing pairs around their pin channels), written by the final stage
 (`flow/final.tcl`). runs/route/eco_cells.png shows the twelfth build's ECO
@@ -21,57 +21,40 @@ cells over the allocator.
 
 ## Status
 
-**Neither revision is signed off with the current RTL.** Release 1.2 (tag
-`v1.2` on commit e3ce6ec, run record "Release 1.2") signed off both
-revisions on the RTL before 3d043b1, in which `quad_ready`, `blend_valid`,
-`fab_out_valid` and `fab_in_credit` were still high in the first cycle of
-the synchronized reset. Since 3d043b1 each of them is its register ANDed
-with the inverse of the synchronized reset (run record "Reset outputs in
-the first cycle of reset"), and the bench checks them in every cycle of
-reset. The base's RTL changed, so both revisions must be laid out and
-signed off again.
+**Base revision: signed off on the current RTL (fourteenth build).**
+`signoff run signoff/fpa.toml --record` on the fourteenth build's final
+database, at 52d3775, ended in `SIGNOFF PASS fpa: 28 passed` (run record
+"Fourteenth build: trunk registers, high-fanout nets and the frozen
+outline", section "Sign-off of the base"): setup +5.2 ps at SS, hold
++2.7 ps at FF, no pin over the slew limit at any corner (worst 286.8 ps at
+SS), 53.9 ps of clock-pin slew at TT, port skew 36.5 ps, and the frozen
+die of 37,950.2 um2. `signoff run signoff/fpa.toml --release` at cebd74e
+on the same database ended in `SIGNOFF PASS fpa: 29 passed`, its record
+check comparing 35 of 35 figures. Its RTL has `quad_ready`, `blend_valid`,
+`fab_out_valid` and `fab_in_credit` low from the first cycle of the
+synchronized reset (3d043b1), which release 1.2 (tag `v1.2`, commit
+e3ce6ec) did not; the bench checks the four in every cycle of reset. The
+build's mends of the thirteenth build's three sign-off faults are in that
+run record: the frozen core (bc30dbd), a leaf buffer for registers on a
+trunk net on every level (a65f551), and a sizing round on the routed
+database that cuts the nets with more than 16 loads over 290 ps of
+extracted slew by place (b8af0b0) and repairs hold once the cells on long
+nets are free again (52d3775).
 
-**Base revision: not signed off.** The thirteenth build made the base at
-3d043b1 from an empty build folder, and `signoff run signoff/fpa.toml
---record` on its final database ended in `SIGNOFF FAIL fpa (not signed
-off): 25 passed; failed: clocks, electrical, goals` (slack, drc, lvs,
-gatesim and mutants passed): 63 pins over the 320 ps slew limit at SS
-(worst 352.6 ps), 106.1 ps of clock-pin slew at TT on 4 registers hung on a
-trunk net, and a die of 38,000.9 um2 (run record "Reset outputs in the
-first cycle of reset"). The fourteenth build carries the three mends (run
-record "Fourteenth build: trunk registers, high-fanout nets and the frozen
-outline"):
-
-- the floorplan stage takes the frozen core (bc30dbd), 222.048 x 170.910 um;
-- registers on a trunk net get a leaf buffer of their own on every level
-  (a65f551);
-- the final database comes from the sizing round after the
-  threshold-voltage stage, which cuts each net with more than 16 loads
-  whose extracted slew reaches 290 ps into strips of at most 16 loads with
-  a buffer each (b8af0b0). On the thirteenth build's routed base that
-  round left no pin over the slew limit at SS or FF on the flow's own
-  extraction (63 at SS before), with setup at SS +5.1 ps and hold at FF
-  +2.1 ps. That database was not signed off.
-
-The fourteenth build ran the base at 1da0dc2 (its first run, at a65f551,
-stopped in the global route stage with GRT-0229; the stage's second setup
-pass now only sizes and swaps pins). Its global route ended at -36.5 ps of
-setup at SS with no overflow, detailed routing with no violation at -51.7
-ps, and the threshold-voltage stage at +5.2 ps of setup at SS and +1.3 ps
-of hold at FF, with no pin over the slew limit at SS on the flow's own
-report, 16.0% SLVT and 88,495 cells. The sizing round after it then
-stopped in its hold repair on RSZ-3009 (3 endpoints 1.2 ps under hold at
-FF after its slew repair), so no final database was written and the build
-has not been through sign-off. The round's hold repair is the next step;
-`make final` then resumes at the sizing round.
-
-**ECO revision: not signed off.** The ECO stage now makes the hold buffer
-on a new register's input in the database (aa810a3), where the resizer's
-`insert_buffer` had stopped with EST-0104 on the thirteenth build's base.
-On that base the new form placed the buffer (hold at FF +1.6 ps on the new
-paths, estimated) and legalised the patch; it was stopped by hand in its
-detailed route, so its routing and timing on a routed base are not known.
-The ECO revision needs a new run on the fourteenth build's base.
+**ECO revision: not signed off on the current RTL.** Built on the
+fourteenth build's base by `make signoff` at 52d3775, it adds 298 cells
+(285 gates, 4 registers and 9 tap buffers; limit 300) and moves none, and
+routes clean, but its setup at SS after the ECO's Vt swaps is -5.3 ps on
+11 `allocator.fl_map` endpoints, and `signoff run signoff/fpa_eco.toml`
+ended in `SIGNOFF FAIL fpa_eco (not signed off): 27 passed; failed:
+frozen, slack` with the same -5.3 ps; frozen placement counts the two dead
+base buffers that the patch's sweep removed.
+The patch's new loads on two plane nets with weak drivers, which get no
+tap buffer because one would delay the change flag, took the two worst
+endpoints from +6.4 and +10.9 ps on the base to -5.3 and -5.2 ps; the flag's own paths read -3.7 ps before the swaps
+(run record "Fourteenth build: trunk registers, high-fanout nets and the
+frozen outline", section "ECO revision on the fourteenth build's base").
+Release 1.2's ECO revision is on the RTL before 3d043b1.
 
 **Compact derivative (`fpa_compact`): not signed off.** The ECO revision's
 function on a die of 208.062 x 160.110 um (33,312.8 um2, goal 33,400 um2 or
@@ -104,9 +87,10 @@ The base and ECO columns are release 1.2's (RTL before the reset outputs'
 gating): base from the frozen RTL of commit 4070049, final database of the
 twelfth build (19689af), ECO revision from the twelfth build with its ECO
 stages at 4e127c6, figures from `signoff run` on each configuration in that
-build. The column "Base, 13th build" is the thirteenth build's base at
-3d043b1 (current RTL), from `signoff run signoff/fpa.toml --record` on its
-final database, with the checks that had reported when this was written.
+build. The column "Base, 14th build" is the fourteenth build's base on the
+current RTL, from `signoff run signoff/fpa.toml --record` at 52d3775 on its
+final database (SIGNOFF PASS), and from the own checks of that `make
+signoff` where the row names one.
 Compact derivative: trial E of the run record "Compact derivative:
 floorplan trials", routed in its own folder with the stage scripts and
 settings of ff014df, with `signoff run signoff/fpa_compact.toml` ending in
@@ -118,25 +102,25 @@ whose view is typical only, and power and IR drop include the macros'
 power from that view and the specification's 3 mW, so all four are
 estimates.
 
-| Target | Limit | Base, release 1.2 | ECO, release 1.2 | Base, 13th build (3d043b1) | Compact derivative |
+| Target | Limit | Base, release 1.2 | ECO, release 1.2 | Base, 14th build (52d3775) | Compact derivative |
 |---|---|---|---| --- |---|
-| Setup at SS, TT, FF (5% derate, 30 ps uncertainty), estimates | slack >= 0 | +5.6, +118.2, +173.7 ps | +5.2, +117.5, +176.2 ps | +5.4, +137.1, +188.6 ps | -9.8, +105.7, +160.5 ps (trial E, routed; fails at SS) |
-| Hold at SS, TT, FF, estimates | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.9 ps | +20.5, +9.6, +2.1 ps | +3.5, +2.5, +0.9 ps (trial E) |
-| Slew at SS | 320 ps | pass | pass (worst 316.5 ps) | fails: 63 pins over at SS, worst 352.6 ps (59 at FF) | pass at SS (worst 317.5 ps); 7 pins over at FF, worst 326.4 ps (trial E) |
-| Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | 32.3 ps at SS | 37.1 ps | fails: 70.0 ps at SS, 11 port registers over (trial E) |
-| Clock-pin slew at TT | 60 ps | 56.7 ps | 56.7 ps | fails: 106.1 ps on 4 pins (`lane_stage.slot_entry[0]`) | fails: 133.3 ps on 27 pins (trial E) |
-| Static IR drop, estimate | 3% per rail | VDD 1.84%, VSS 1.21% | VDD 1.84%, VSS 1.21% | VDD 1.61%, VSS 1.28% | VDD 1.30%, VSS 1.14% (trial E) |
-| Power at TT on the workload, estimate | | 117.8 mW (macros 98.2 mW) | 115.9 mW (macros 98.2 mW) | 117.6 mW (macros 98.2 mW) | 116.0 mW (trial E) |
+| Setup at SS, TT, FF (5% derate, 30 ps uncertainty), estimates | slack >= 0 | +5.6, +118.2, +173.7 ps | +5.2, +117.5, +176.2 ps | +5.2, +114.7, +170.4 ps | -9.8, +105.7, +160.5 ps (trial E, routed; fails at SS) |
+| Hold at SS, TT, FF, estimates | slack >= 0 | +10.6, +5.5, +2.9 ps | +10.5, +5.4, +2.9 ps | +11.0, +6.1, +2.7 ps | +3.5, +2.5, +0.9 ps (trial E) |
+| Slew at SS | 320 ps | pass | pass (worst 316.5 ps) | pass (worst 286.8 ps at SS, 272.8 ps at FF) | pass at SS (worst 317.5 ps); 7 pins over at FF, worst 326.4 ps (trial E) |
+| Port skew at port registers | 5% of the period (45.5 ps) | 32.3 ps at SS | 32.3 ps at SS | 36.5 ps at SS | fails: 70.0 ps at SS, 11 port registers over (trial E) |
+| Clock-pin slew at TT | 60 ps | 56.7 ps | 56.7 ps | 53.9 ps | fails: 133.3 ps on 27 pins (trial E) |
+| Static IR drop, estimate | 3% per rail | VDD 1.84%, VSS 1.21% | VDD 1.84%, VSS 1.21% | VDD 1.58%, VSS 1.17% | VDD 1.30%, VSS 1.14% (trial E) |
+| Power at TT on the workload, estimate | | 117.8 mW (macros 98.2 mW) | 115.9 mW (macros 98.2 mW) | 117.9 mW (macros 98.2 mW) | 116.0 mW (trial E) |
 | Index-map bank writes on the workload | | 8,260 | 2,114 | 8,260 (RTL, CI dry run at fad201e) | 2,114 (RTL, CI dry runs at c8df22b and 852abd1) |
 | DRC, LVS | no violation | pass | pass | pass | pass (trial E) |
-| Die area | <= 37,951 um2 (derivative <= 33,400 um2) | 37,950.2 um2 (222.048 x 170.910 um) | the same outline | fails: 38,000.9 um2 (221.994 x 171.180 um); the outline is fixed since bc30dbd | 33,312.8 um2 (208.062 x 160.110 um), goal <= 33,400 um2 |
-| Cells | <= 100,000 | 88,711 placed (68,223 logic) | 89,010 placed (68,686 logic) | 85,520 placed (68,830 logic) | 87,334 placed (68,686 logic; trial E) |
+| Die area | <= 37,951 um2 (derivative <= 33,400 um2) | 37,950.2 um2 (222.048 x 170.910 um) | the same outline | 37,950.2 um2 (222.048 x 170.910 um) | 33,312.8 um2 (208.062 x 160.110 um), goal <= 33,400 um2 |
+| Cells | <= 100,000 | 88,711 placed (68,223 logic) | 89,010 placed (68,686 logic) | 88,517 placed (68,830 logic) | 87,334 placed (68,686 logic; trial E) |
 | Instances added or moved by the ECO | <= 300 | | 299 added, 0 moved |  | none (laid out whole) |
-| SLVT share | <= 35% | 15.5% | 15.8% | 17.1% (flow's count) | 14.7% (trial E) |
+| SLVT share | <= 35% | 15.5% | 15.8% | 16.0% (`make cells`) | 14.7% (trial E) |
 | Lane-stage cycles of a quad with more accesses than lanes | ceil(fragments/lanes) | misses: one cycle more for 57,472 of the 2,464,384 access sets with 8 to 12 accesses (`model/issue_cycles.py`) | misses, as the base | misses, as the base | misses, as the base |
 | Sustained hit rate (`bench_hit_pixels_per_clock`) | >= 3.96 | 4.00 | 4.00 | 4.00 | 4.00 (RTL bench, CI dry runs) |
 | Coverage | 90% of lines and branches | pass | pass | pass | pass (trial E) |
-| Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the four new flip-flops, 865) | not run | 16 chains, 13,778 flip-flops, 860 to 862 a chain (trial E) |
+| Scan shift through every chain | passes | 16 chains | 16 chains (chain 7 holds the four new flip-flops, 865) | 16 chains, 13,774 flip-flops, 860 to 861 a chain (`make scan-sim-final`) | 16 chains, 13,778 flip-flops, 860 to 862 a chain (trial E) |
 
 The SRAM model's power does not depend on writes, so the ECO's saving in
 the banks is not in the power figures. The
@@ -155,6 +139,11 @@ Closed:
 - Release 1.2's base revision (RTL before 3d043b1): SIGNOFF PASS in the
   twelfth build and with `--release`, the record (`runs/signoff.csv`),
   every own check with its fault, the hand-off views.
+- The base revision on the current RTL: SIGNOFF PASS in the fourteenth
+  build at 52d3775 (`--record`), and with `--release` at cebd74e, which
+  compared the record (35 of 35); every own check of the base with its
+  fault in that `make signoff` passed (scan shift, targets, cells, clocks,
+  utilization, four-state reset) and the views were written.
 - Release 1.2's ECO revision: SIGNOFF PASS in the twelfth build and with `--release`,
   its fourth form after three well-founded attempts that missed setup at SS
   (run records "Functional ECO: dropping unchanged index-map writes",
@@ -168,13 +157,19 @@ Closed:
   (run record "Mutant survivors of the frozen RTL").
 
 Open:
-- Neither revision is signed off with the reset outputs gated. The
-  thirteenth build's base failed sign-off on slew, clock-pin slew and die
-  area; the fourteenth build carries the mends of all three (run record "Fourteenth build: trunk registers, high-fanout nets and the
-  frozen outline"), and has not been through sign-off: its sizing round
-  stopped on RSZ-3009 in its hold repair.
-  The ECO revision, `--release` runs and a release for the current RTL are
-  not made.
+- The ECO revision is not signed off on the current RTL: on the
+  fourteenth build's base its setup at SS is -5.3 ps on 11
+  `allocator.fl_map` endpoints after its Vt swaps (flow's extraction),
+  where the patch loads two plane nets with weak drivers, and its sweep
+  removes two dead base buffers, which the frozen placement counts (sign-off
+  at 52d3775: `SIGNOFF FAIL fpa_eco`, failed frozen and slack). A mend has to give the loop and the change flag their margin together
+  (for example a base with more setup margin on the allocator loop, or a
+  patch that reads the plane nets through stronger base cells), and it is
+  not built. One clock buffer one Vt slower on the FL gate's branch read
+  +0.6 ps on the ECO's database, but the ECO keeps the base's clock tree
+  frozen and sign-off's frozen check fails that swap; the sweep's two
+  removed buffers need the patch to keep them or a listed exception. No release for the current RTL is made, since it would ship
+  both revisions.
 - The lane stage's issue rule (Interface, section "Issue rule and
   throughput") misses the requirements' ceil(fragments/lanes) cycles. Over
   every top and bottom plane set, position and swizzle it takes one cycle
