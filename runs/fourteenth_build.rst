@@ -368,3 +368,11 @@ for the mend:
   BUFx12f_ASAP7_75t_R ...)``) as well as placement on the two swept
   buffers. The ECO revision keeps the base's clock tree frozen, so that
   step is not open to it as configured.
+- Each of the two plane nets carries one of the patch's inverters
+  (``eco_cell_69``, ``eco_cell_66``) beside a base inverter of the same net
+  (``_124682_``, ``_094220_``). Giving the patch's loads to the base
+  inverters and removing the patch's own read -6.1 ps at SS, with the
+  changed nets on the placement estimate, so sharing them is no mend by
+  itself. Both nets also feed a base buffer (``place13601``,
+  ``place13742``, BUFx6f), behind which the stage moves the taps of other
+  nets but not the plane's.
